@@ -1,0 +1,16 @@
+# Views for the top come from an SDC without a driving cell, because
+# write_timing_model would add the driver's delay to every arc.
+set ::env(SLICE_VIEWS) 1
+set ::env(SIGNOFF_MODE) func
+source [file join [file dirname [info script]] open.tcl]
+
+# TIMING MODEL
+estimate_parasitics -placement
+write_timing_model -library_name cge_slice -cell_name cge_slice $::env(BUILD_DIR)/cge_slice.lib
+
+# LEF ABSTRACT
+# M3 holds no shapes before routing, so it is blocked over the whole slice
+# to keep the top's wires on M6 and M7.
+set die [$block getDieArea]
+odb::dbObstruction_create $block [$tech findLayer M3] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/cge_slice.lef

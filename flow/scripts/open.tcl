@@ -1,0 +1,115 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set level $::env(LEVEL)
+
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} {
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# SS (WC) views only
+set lib_files {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend lib_files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+if {$level eq "slice"} {
+  set sram_masters {fakeram7_128x64}
+} else {
+  set sram_masters {fakeregfile_64x64}
+}
+foreach master $sram_masters {
+  lappend lef_files $platform_dir/lef/$master.lef
+  lappend lib_files $lib_dir/$master.lib
+}
+if {$level eq "top"} {
+  lappend lef_files $::env(SLICE_DIR)/cge_slice.lef
+  lappend lib_files $::env(SLICE_DIR)/cge_slice.lib
+}
+
+set_thread_count $::env(NUM_CORES)
+
+# DESIGN
+if {$::env(STAGE_IN) eq ""} {
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  foreach lib $lib_files {
+    read_liberty $lib
+  }
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+} else {
+  read_db $::env(STAGE_IN)
+  foreach lib $lib_files {
+    read_liberty $lib
+  }
+}
+
+# The SDC's messages are kept, so that a check can fail on a name that matches nothing
+tee -quiet -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
+puts $sdc_messages
+source $platform_dir/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Synthesis bars SDF* and ICG* so that Yosys maps neither. Here the resizer may
+# size both, since it only swaps a cell for one with the same pins.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
+
+# SUPPLY CONNECTIONS
+# global_connect skips dont_touch instances (ODB-0383), so the spares are
+# released for the call and held again after it.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
+
+# MACRO PLACEMENT
+# place_macro puts a macro's pins on their tracks, which can push it past the
+# core edge. It is then moved back by whole M4 pitches, so the pins stay on track.
+proc place_on_track {inst x y orientation} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pitch [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] origin_x origin_y
+  while {[[$inst getBBox] yMax] > [$core yMax]} {
+    set origin_y [expr {$origin_y - $pitch}]
+    $inst setLocation $origin_x $origin_y
+  }
+  while {[[$inst getBBox] yMin] < [$core yMin]} {
+    set origin_y [expr {$origin_y + $pitch}]
+    $inst setLocation $origin_x $origin_y
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# Halo on the instance, a hard placement blockage over it
+proc keep_out {inst halo_um} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  set halo [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
