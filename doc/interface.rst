@@ -218,8 +218,10 @@ order of their requests. A read of an address without a register returns 0, a
 write to it or to a read-only register changes nothing, and a request to target
 5 to 7 is answered in the same way.
 
-A request is ready to answer 8 cycles after it was at the pins and leaves in an
-idle slot. Up to four requests can be outstanding (accepted and not yet sent).
+A request is ready to answer 8 cycles after it was at the pins (cycle I+8) and
+leaves in the first idle slot from then on, so its beat is on ``fab_cout`` in
+cycle I+10 at the earliest. Up to four requests can be outstanding. A request
+counts from the cycle after it is at the pins until its idle slot.
 A request that arrives while four are outstanding is dropped and counted in
 ``CONFIG_DROPS``. A beat with bit 320 high is never executed. It is dropped and
 counted in ``RESPONSE_DROPS``.
@@ -253,8 +255,8 @@ Top registers
      - RW
      - 4:0
      - 16
-     - epoch = local time bits s+3:s. A write of a value outside 8 to 28 is
-       ignored.
+     - epoch = local time bits s+3:s. A write whose 32-bit data lies outside 8
+       to 28 is ignored.
    * - 0x03
      - ``SCALE``
      - RW
@@ -267,8 +269,8 @@ Top registers
      - read and clear
      - 3:0
      - 0
-     - sticky: 0 tap dropped, 1 word beat dropped, 2 response beat dropped, 3
-       request dropped. Bits 31:4 are reserved and read 0 (A1 uses bit 8). A
+     - sticky: 0 tap dropped, 1 beat counted in ``BEAT_DROPS``, 2 response
+       beat dropped, 3 request dropped. Bits 31:4 are reserved and read 0 (A1 uses bit 8). A
        read returns the bits and clears them. A bit that sets in the cycle of
        the clear stays set.
    * - 0x05
@@ -371,8 +373,8 @@ Cycle relations
    * - slice ``cfg_valid`` in cycle X
      - ``cfg_rvalid`` in cycle X+2
    * - word beat at the pins in cycle B
-     - one ``qm_scale_valid`` per accepted beat, in beat order, a fixed number
-       of cycles later
+     - one ``qm_scale_valid`` per accepted beat, in beat order, in cycle
+       B+3+32/``SCALE_LANES`` (B+7 with 8 lanes)
 
 The bench measures the gradient latency as the number of cycles from the tap
 cycle T to the first buffer read that returns the new gradient, counting both
@@ -392,8 +394,9 @@ Requests that meet
      - processed in tap order (lanes of one cycle in lane order), each on the
        record left by the previous one, exactly as if they were far apart
    * - gradient write and credit read of the same word in one cycle
-     - the read returns the new byte (bypass), and the word stays pending and
-       is sent again later
+     - the read returns the new byte (bypass). A credit carries the word if it
+       is pending or written in that cycle, and the word stays pending and is
+       sent again later with the same content
    * - credit for d and idle-slot pointer at d
      - slots are either merged or idle, never both. A merged send never moves
        the pointer, and an idle slot skips words that are no longer pending
@@ -406,7 +409,8 @@ Requests that meet
      - slice registers and ``EPOCH_SHIFT`` apply to taps at least 32 cycles
        after the request at the pins. Taps in between may see either value.
        ``SCALE`` applies to word beats at least 16 cycles after the request,
-       ``OWN_DEVICE`` to responses that become ready after the write
+       ``OWN_DEVICE`` to responses that become ready from cycle I+3 of the
+       write request on
    * - response waiting for a slot
      - a credit always takes the slot. When a ready response has waited two
        cycles, ``qm_credit_ready`` is low for one cycle, so the response leaves
@@ -426,8 +430,8 @@ Requests that meet
        is accepted if ``fab_stamp_valid`` is high
    * - ``tod_rst_n`` asserted in mid-traffic, and its release
      - nothing changes at the core ports. Local time stays valid and keeps
-       advancing, and the handshake resumes in the first ``tod_clk`` cycle
-       after the release
+       advancing, and the handshake resumes once the ToD reset synchronizer
+       has released, two ``tod_clk`` cycles after the pin
 
 Memories
 --------

@@ -180,8 +180,8 @@ in its tap cycle, where s is ``EPOCH_SHIFT`` (8 to 28, reset 16, so an epoch is
 A sample is stale when its epoch number is more than one after the epoch
 number of the previous sample of its pair. A stale sample is counted in the
 slice's ``STALE_COUNT`` and carries a stale flag to the gradient register. In
-A0 the stale flag changes no output. In A1 a stale sample reports a zero
-gradient.
+A0 the flag does not change the sample's own gradient. In A1 a stale sample
+reports a zero gradient.
 
 The 4-bit tag wraps after 16 epochs, so each row also has two flops, one for
 each half of the tag range (tag bit 3). A sample sets the flop of its own
@@ -212,8 +212,10 @@ forwarded (F, S, M, T, C) becomes (F', S', M', T', C'):
   - F' = F - (F >> k) + ((x << 4) >> k), all unsigned, which stays within 20
     bits. It is built as one carry-save row and one fast prefix adder.
   - M' = min(M, x).
-  - S' = S when e equals T, else S' = F >> 4 (the integer part of the filtered
-    delay at the epoch change, for a lag of one or a stale sample alike).
+  - S' = S when the epoch number is unchanged (e equals T and the sample is
+    not stale), else S' = F >> 4, the integer part of the filtered delay at
+    the epoch change. A pair idle for exactly 16 epochs has e equal to T but
+    is stale, so it takes F >> 4.
   - T' = e, C' = min(C + 1, 255).
 
 Gradient
@@ -279,7 +281,7 @@ sets the bit, a read for sending clears it, and a set in the same cycle as the
 clear wins.
 
 A credit from the queue manager for destination d (credit bits 63:58) carries
-d's word if it is pending. It leaves as a kind 2 beat (credit and word) or,
+d's word if it is pending or written in the cycle of the credit's read. It leaves as a kind 2 beat (credit and word) or,
 when the word is not pending, as a kind 0 beat (credit only). A cycle in which
 no credit was accepted is an idle slot. In an idle slot a held configuration
 response goes first. Otherwise the next pending word in cyclic order is sent
@@ -297,8 +299,9 @@ the word is sent again later with the same content.
 
 ``qm_credit_ready`` comes from a register. It is low during reset and init. It
 drops for one cycle when a configuration response has waited two cycles, so
-that a saturating queue manager can't starve responses. Two responses can be
-held.
+that a saturating queue manager can't starve responses. Four responses can be
+held, because four requests can be outstanding and each is ready a fixed eight
+cycles after its request.
 
 Beats
 -----
@@ -348,6 +351,7 @@ is resent because another of its bytes changed leaves the other lanes as they
 are. With ``SCALE_BAND`` = 0 the scale is the target. Scales reset to 128 at
 init.
 
+The credit that a kind 2 beat carries is not the engine's and is ignored.
 Word beats closer than four cycles to the previous accepted word beat are
 dropped and counted. The word in flight is forwarded to a following beat for
 the same sender, so a beat four cycles behind sees the earlier update.
