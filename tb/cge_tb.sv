@@ -1,0 +1,2175 @@
+module cge_tb;
+  import cge_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int FILLER_DEVICE = 63;   // never a tap source, so its credits return kind 0
+  localparam int READY_LATENCY = 8;
+  localparam int OFFSET_LIMIT  = 40;   // ns between local time and time of day
+  localparam int ERROR_LIMIT   = 200;
+
+  // PINS
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         tod_clk;
+  logic         tod_rst_n;
+  logic [47:0]  tod_time;
+  logic [3:0]   fab_hdr_valid;
+  logic [191:0] fab_hdr_data;
+  logic [31:0]  fab_stamp;
+  logic         fab_stamp_valid;
+  logic         fab_cin_valid;
+  logic [329:0] fab_cin_data;
+  logic         fab_cout_valid;
+  logic [329:0] fab_cout_data;
+  logic         qm_credit_valid;
+  logic [63:0]  qm_credit_data;
+  logic         qm_credit_ready;
+  logic         qm_scale_valid;
+  logic [5:0]   qm_scale_device;
+  logic [255:0] qm_scale_data;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [4:0]   scan_in;
+  logic [4:0]   scan_out;
+
+  cge_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .tod_clk         (tod_clk),
+    .tod_rst_n       (tod_rst_n),
+    .tod_time        (tod_time),
+    .fab_hdr_valid   (fab_hdr_valid),
+    .fab_hdr_data    (fab_hdr_data),
+    .fab_stamp       (fab_stamp),
+    .fab_stamp_valid (fab_stamp_valid),
+    .fab_cin_valid   (fab_cin_valid),
+    .fab_cin_data    (fab_cin_data),
+    .fab_cout_valid  (fab_cout_valid),
+    .fab_cout_data   (fab_cout_data),
+    .qm_credit_valid (qm_credit_valid),
+    .qm_credit_data  (qm_credit_data),
+    .qm_credit_ready (qm_credit_ready),
+    .qm_scale_valid  (qm_scale_valid),
+    .qm_scale_device (qm_scale_device),
+    .qm_scale_data   (qm_scale_data),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // RUN CONTROL
+  // Loop bounds held in variables keep the simulator from unrolling loops with
+  // large bodies at every call site.
+  int              device_count;
+  int              group_count;
+  int              slice_count;
+  int              top_register_count;
+  int              slice_register_count;
+  string           test_name;
+  int              trace_word;       // +trace_word=N prints the traffic of one word
+  int              seed;
+  real             quarter_ns;
+  longint          cycle;
+  longint          cycle_limit;
+  int              errors;
+  cge_model        model;
+  longint unsigned rng_state;
+
+  function automatic real plusarg_period();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) value = 0.8888;
+    return value;
+  endfunction
+
+  function automatic int plusarg_seed();
+    int value;
+    if (!$value$plusargs("seed=%d", value)) value = 1;
+    return value;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    real half_ns;
+    half_ns  = plusarg_period() / 2.0;
+    core_clk = 1'b0;
+    forever #(half_ns) core_clk = ~core_clk;
+  end
+
+  longint tod_jump_ns;
+
+  initial begin
+    real phase_ns;
+    phase_ns = 0.3 + 0.113 * (plusarg_seed() % 29);
+    tod_clk  = 1'b0;
+    #(phase_ns);
+    forever #2.0 tod_clk = ~tod_clk;
+  end
+
+  // Time of day changes on the falling edge, away from its capture edge
+  always @(negedge tod_clk) begin
+    tod_time <= tod_time + 48'd4 + 48'(tod_jump_ns);
+    tod_jump_ns = 0;
+  end
+
+  // RANDOM NUMBERS
+  function automatic int unsigned random32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % $unsigned(limit));
+  endfunction
+
+  // FAILURES
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  // SAMPLED OUTPUTS
+  logic [31:0]  stamp_now;
+  logic         stamp_valid_now;
+  logic         ready_now;
+  logic         cout_valid_now;
+  logic [329:0] cout_data_now;
+  logic         scale_valid_now;
+  logic [5:0]   scale_device_now;
+  logic [255:0] scale_data_now;
+  logic [47:0]  tod_now;
+  longint       local_now;
+
+  function automatic longint extend_stamp(logic [31:0] stamp, logic [47:0] reference);
+    longint best = 0;
+    longint best_distance = -1;
+    for (int step = -1; step <= 1; step++) begin
+      longint candidate = ((longint'(reference[47:32]) + step) << 32) | longint'(stamp);
+      longint distance  = candidate - longint'(reference);
+      if (distance < 0) distance = -distance;
+      if (best_distance < 0 || distance < best_distance) begin
+        best = candidate;
+        best_distance = distance;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void sample();
+    stamp_now        = fab_stamp;
+    stamp_valid_now  = fab_stamp_valid;
+    ready_now        = qm_credit_ready;
+    cout_valid_now   = fab_cout_valid;
+    cout_data_now    = fab_cout_data;
+    scale_valid_now  = qm_scale_valid;
+    scale_device_now = qm_scale_device;
+    scale_data_now   = qm_scale_data;
+    tod_now          = tod_time;
+    local_now        = extend_stamp(stamp_now, tod_now);
+  endfunction
+
+  // RESET PHASES
+  typedef enum int {PH_RESET, PH_INIT, PH_RUN} phase_e;
+
+  phase_e phase;
+  int     sync_delay;      // cycles from the reset pin to the top's registers, 0 with scan_mode
+  longint assert_cycle;
+  longint release_cycle;
+  longint run_cycle;
+  int     init_cycles_seen;
+
+  // STAGED INPUTS
+  typedef struct {
+    bit          valid;
+    int          source;
+    int          group;
+    logic [31:0] stamp;
+  } lane_tap_t;
+
+  lane_tap_t    lane_tap [4];
+  bit           beat_staged;
+  logic [329:0] beat_data;
+
+  // QUEUE MANAGER CREDITS
+  logic [63:0] credit_queue [$];
+  bit          credit_taken [8];
+  longint      credit_cycle [8];
+  logic [63:0] credit_value [8];
+  longint      credits_accepted;
+  longint      credit_log_cycle [$];
+  logic [63:0] credit_log_data [$];
+
+  function automatic bit credit_taken_at(longint at, output logic [63:0] value);
+    int index = int'(at & 7);
+    value = credit_value[index];
+    return credit_cycle[index] == at && credit_taken[index];
+  endfunction
+
+  // CONFIGURATION RESPONSES
+  typedef struct {
+    longint        cycle;
+    longint        slot;
+    logic [5:0]    requester;
+    config_field_t request;
+    logic [31:0]   read_data;
+    logic [5:0]    own_old;
+    logic [5:0]    own_new;
+    bit            own_either;
+    bit            data_unknown;
+    bit            lanes_read;
+  } request_t;
+
+  request_t waiting [$];
+  request_t scheduled [$];
+  longint   last_response_slot;
+  int       responses_checked;
+  int       requests_dropped;
+
+  // SCALE UPDATES
+  typedef struct {
+    longint       cycle;
+    logic [5:0]   device;
+    logic [255:0] scales;
+  } scale_update_t;
+
+  scale_update_t scale_expected [$];
+  longint        scale_latency;
+  int            scale_updates;
+  int            word_beats_dropped;
+
+  // CREDIT WORD HISTORY
+  logic [7:0]   history [64][32][$];
+  bit           unknown_pair [64][32];
+  bit           slice_unknown [4];
+  int           writes [64];
+  int           sends [64];
+  longint       tap_cycles [64][$];   // accepted taps per source, newest last
+  longint       last_send_read [64];
+  logic [255:0] last_sent [64];
+  bit           sweep_exact;
+  bit           sweep_empty;
+
+  // Pending words must leave within 64 idle slots
+  bit     deadline_check;
+  longint write_due [64][$];
+  longint idle_count_ring [4096];
+  longint idle_slots;
+  longint longest_wait;
+
+  // RESPONSES OF INTEREST TO THE RATE WINDOWS
+  longint queue_read_cycle [$];
+  int     queue_read_data [$];
+  longint scale_cycles [$];
+
+  // BEAT LOG
+  typedef struct {
+    longint       cycle;
+    logic [329:0] data;
+  } logged_beat_t;
+
+  logged_beat_t beat_log [$];
+
+  // STATISTICS
+  int taps_accepted [4];
+  int taps_range_dropped;
+  int taps_time_dropped;
+  int stale_predicted;
+  int nonzero_gradients;
+  int kind_count [4];
+
+  // TIME BASE STATE
+  bit     stamp_seen;
+  logic [31:0] stamp_previous;
+  longint time_grace_until;
+  longint stamp_valid_delay;
+  int     stamp_jumps;
+  int     stamp_holds;
+  bit     stamp_late_reported;
+
+  // BENCH STATE RESET
+  function automatic void clear_tracking();
+    credit_queue.delete();
+    for (int index = 0; index < 8; index++) begin
+      credit_taken[index] = 0;
+      credit_cycle[index] = -1;
+      credit_value[index] = '0;
+    end
+    waiting.delete();
+    scheduled.delete();
+    last_response_slot = -100;
+    scale_expected.delete();
+    for (int source = 0; source < device_count; source++) begin
+      for (int group = 0; group < group_count; group++) begin
+        history[source][group].delete();
+        history[source][group].push_back(8'd0);
+        unknown_pair[source][group] = 0;
+      end
+      writes[source] = 0;
+      sends[source] = 0;
+      tap_cycles[source].delete();
+      last_send_read[source] = -1;
+      last_sent[source] = '0;
+      write_due[source].delete();
+    end
+    for (int slice = 0; slice < 4; slice++) slice_unknown[slice] = 0;
+  endfunction
+
+  // MODEL SELF-CHECK
+  // Values worked by hand from the gradient and scale rules
+  function automatic void check_value(string what, longint got, longint expected);
+    if (got != expected) fail($sformatf("model self-check %s: got %0d, expected %0d", what, got, expected));
+  endfunction
+
+  function automatic void model_self_check();
+    cge_model    probe = new();
+    tap_result_t result;
+    record_t     record;
+
+    // x = 100 then 200, k = 3: F' = 1600 - 200 + 400, d = 12, m = 100, e = 6, h = 200, r = 327
+    result = probe.tap(1, 2, 32'd1000, 32'd900, 48'h100, 1, 1);
+    check_value("first gradient", result.gradient, 0);
+    check_value("first filtered", result.record.filtered, 1600);
+    result = probe.tap(1, 2, 32'd1000, 32'd800, 48'h101, 1, 1);
+    check_value("second filtered", result.record.filtered, 1800);
+    check_value("second count", result.record.count, 2);
+    check_value("second gradient", result.gradient, 8);
+
+    // Epoch change takes F >> 4 as the new start: S' = 112, F' = 1800 - 225 + 40
+    result = probe.tap(1, 2, 32'd1000, 32'd980, 48'h1_0000, 1, 1);
+    check_value("epoch change start", result.record.start, 112);
+    check_value("epoch change filtered", result.record.filtered, 1615);
+    check_value("epoch change minimum", result.record.minimum, 20);
+    check_value("epoch change stale", result.stale, 0);
+
+    // Three epochs later: stale, F' = 1454, d = 90 - 112, m = 20, e = 4, h = 160, r = 409
+    result = probe.tap(1, 2, 32'd1000, 32'd980, 48'h4_0000, 1, 1);
+    check_value("stale flag", result.stale, 1);
+    check_value("stale gradient", result.gradient, -70);
+    check_value("stale count", probe.stale_count[0], 1);
+
+    // m = 1: r = 511, d = -1 gives -64, d = 5 saturates
+    check_value("unit minimum", gradient_of(20'd0, 16'd1, 16'd0), -64);
+    check_value("positive saturation", gradient_of(20'd96, 16'd1, 16'd1), 127);
+    check_value("negative saturation", gradient_of(20'd0, 16'd5, 16'd1), -128);
+    check_value("largest minimum", gradient_of(20'(1000 * 16), 16'd0, 16'hFFFF), 1);
+
+    // Filter with k = 0 takes the new delay
+    record = '{filtered: 20'd4000, start: 16'd250, minimum: 16'd10, tag: 4'd0, count: 8'd255};
+    record = filter_step(record, 16'd77, 4'd0, 1, 0);
+    check_value("k = 0 filter", record.filtered, 77 * 16);
+    check_value("count saturation", record.count, 255);
+
+    // Scale lanes: target 118, band clamps, saturation and idempotence
+    check_value("scale target", scale_lane(8'd128, 8'sd10, 8'd128, 8'd16, 8'd0), 118);
+    check_value("scale band", scale_lane(8'd128, 8'sd10, 8'd128, 8'd16, 8'd5), 123);
+    check_value("scale band again", scale_lane(8'd123, 8'sd10, 8'd128, 8'd16, 8'd5), 123);
+    check_value("scale high", scale_lane(8'd0, -8'sd128, 8'd128, 8'd255, 8'd0), 255);
+    check_value("scale low", scale_lane(8'd200, 8'sd127, 8'd128, 8'd255, 8'd0), 0);
+    check_value("scale rounding", scale_lane(8'd0, -8'sd1, 8'd128, 8'd1, 8'd0), 129);
+  endfunction
+
+  // STAGING
+  function automatic void tap_stamp(int lane, int source, int group, logic [31:0] stamp);
+    if (lane_tap[lane].valid) fail("bench drove two taps on one lane");
+    lane_tap[lane].valid  = 1'b1;
+    lane_tap[lane].source = source;
+    lane_tap[lane].group  = group;
+    lane_tap[lane].stamp  = stamp;
+    fab_hdr_valid[lane]   = 1'b1;
+    fab_hdr_data[48*lane +: 48] = {5'd0, 6'(source), 5'(group), stamp};
+  endfunction
+
+  function automatic void tap(int lane, int source, int group, longint delay);
+    tap_stamp(lane, source, group, stamp_now - 32'(delay));
+  endfunction
+
+  function automatic void stage_beat(logic [329:0] data);
+    if (beat_staged) fail("bench drove two beats in one cycle");
+    beat_staged   = 1'b1;
+    beat_data     = data;
+    fab_cin_valid = 1'b1;
+    fab_cin_data  = data;
+  endfunction
+
+  function automatic logic [63:0] random_credit(int device);
+    return {6'(device), 26'(random32()), random32()};
+  endfunction
+
+  function automatic void credit(int device);
+    credit_queue.push_back(random_credit(device));
+  endfunction
+
+  function automatic void send_word(logic [1:0] kind, int sender, logic [255:0] word);
+    stage_beat(word_beat(kind, 6'(sender), random_credit(random_below(64)), word));
+  endfunction
+
+  function automatic config_field_t request_field(bit write, int target, int address, logic [31:0] data);
+    config_field_t field = '0;
+    field.write   = write;
+    field.target  = 3'(target);
+    field.tag     = 8'(random32());
+    field.address = 8'(address);
+    field.data    = data;
+    return field;
+  endfunction
+
+  function automatic bit stage_config(bit write, int target, int address, logic [31:0] data);
+    if (beat_staged || waiting.size() + scheduled.size() >= 4) return 0;
+    stage_beat(config_beat(6'(random_below(64)), 1'b0, request_field(write, target, address, data)));
+    return 1;
+  endfunction
+
+  function automatic void stage_response_beat(bit write, int target, int address, logic [31:0] data);
+    config_field_t field = request_field(write, target, address, data);
+    field.own_device = 6'(random32());
+    stage_beat(config_beat(6'(random_below(64)), 1'b1, field));
+  endfunction
+
+  // TRANSACTIONS AT THE PINS
+  function automatic void process_tap(int lane);
+    tap_result_t result;
+    bit time_ok;
+    bit count_drop;
+    int source = lane_tap[lane].source;
+    int group  = lane_tap[lane].group;
+
+    if (phase == PH_RESET) return;
+    time_ok    = (phase == PH_RUN) && stamp_valid_now;
+    count_drop = (phase == PH_RUN) || (cycle - release_cycle >= sync_delay);
+    result = model.tap(source, group, stamp_now, lane_tap[lane].stamp, local_now, time_ok, count_drop);
+    case (result.outcome)
+      TAP_ACCEPTED: begin
+        if (source == trace_word)
+          $display("TRACE %0d tap lane %0d group %0d delay %0d gradient %0d stale %0b", cycle, lane, group,
+                   result.delay, result.gradient, result.stale);
+        taps_accepted[result.slice]++;
+        writes[source]++;
+        tap_cycles[source].push_back(cycle);
+        if (tap_cycles[source].size() > 64) void'(tap_cycles[source].pop_front());
+        if (!unknown_pair[source][group]) history[source][group].push_back(result.gradient);
+        if (deadline_check) write_due[source].push_back(cycle + 14);
+        if (result.stale) stale_predicted++;
+        if (result.gradient != 0) nonzero_gradients++;
+      end
+      RANGE_DROPPED: taps_range_dropped++;
+      default:       taps_time_dropped++;
+    endcase
+  endfunction
+
+  function automatic void accept_request(beat_t beat);
+    request_t      request;
+    config_field_t field = beat.field;
+    int            definite = waiting.size();
+    int            maybe = 0;
+    logic [5:0]    own_before;
+
+    foreach (scheduled[index]) begin
+      if (scheduled[index].slot >= cycle - 2) maybe++;
+    end
+    if (definite >= 4) begin
+      model.config_drop();
+      requests_dropped++;
+      return;
+    end
+    if (definite + maybe >= 4) begin
+      fail("bench sent a request while the outstanding count was unclear");
+      return;
+    end
+
+    own_before           = model.own_device;
+    request.cycle        = cycle;
+    request.slot         = -1;
+    request.requester    = beat.device;
+    request.request      = field;
+    request.read_data    = model.config_access(field.write, int'(field.target), int'(field.address), field.data);
+    request.own_old      = own_before;
+    request.own_new      = model.own_device;
+    request.own_either   = own_before != model.own_device;
+    request.lanes_read   = !field.write && field.target == 0 && field.address == ADDR_LANES && model.lanes < 0;
+    request.data_unknown = !field.write && field.target >= 1 && field.target <= 4 &&
+                           slice_unknown[field.target - 1] &&
+                           (field.address == ADDR_STALE_COUNT || field.address == ADDR_QUEUE_DROPS);
+
+    // Responses that become ready after an OWN_DEVICE write may carry either value
+    if (request.own_either) begin
+      foreach (waiting[index])
+        if (waiting[index].cycle + READY_LATENCY > cycle) begin
+          waiting[index].own_either = 1;
+          waiting[index].own_new    = model.own_device;
+        end
+    end
+    waiting.push_back(request);
+  endfunction
+
+  function automatic void process_beat();
+    beat_t        beat = beat_data;
+    bit           running = phase == PH_RUN;
+    bit           count_drop = running || (phase == PH_INIT && cycle - release_cycle >= sync_delay);
+    logic [255:0] scales;
+
+    if (phase == PH_RESET) return;
+    case (beat.kind)
+      KIND_CREDIT: ;
+      KIND_WORD, KIND_CREDIT_WORD: begin
+        if (model.word_beat_in(cycle, int'(beat.device), beat.word, running, count_drop, scales))
+          scale_expected.push_back('{cycle: cycle, device: beat.device, scales: scales});
+        else
+          word_beats_dropped++;
+      end
+      default: begin
+        if (!running) model.init_beat_drop(count_drop);
+        else if (beat.response) model.response_drop();
+        else accept_request(beat);
+      end
+    endcase
+  endfunction
+
+  function automatic void commit();
+    int index = int'(cycle & 7);
+    credit_cycle[index] = cycle;
+    credit_taken[index] = 0;
+    if (credit_queue.size() > 0) begin
+      qm_credit_valid = 1'b1;
+      qm_credit_data  = credit_queue[0];
+      if (ready_now) begin
+        credit_taken[index] = 1;
+        credit_value[index] = credit_queue[0];
+        credit_log_cycle.push_back(cycle);
+        credit_log_data.push_back(credit_queue[0]);
+        if (credit_log_cycle.size() > 256) begin
+          void'(credit_log_cycle.pop_front());
+          void'(credit_log_data.pop_front());
+        end
+        void'(credit_queue.pop_front());
+        credits_accepted++;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_tap[lane].valid) process_tap(lane);
+    if (beat_staged) process_beat();
+  endfunction
+
+  // OUTPUT CHECKS
+  function automatic string register_name(int target, int address);
+    string top_names [TOP_REGISTERS] = '{"ID", "OWN_DEVICE", "EPOCH_SHIFT", "SCALE", "STATUS", "TAP_DROPS",
+                                         "BEAT_DROPS", "RESPONSE_DROPS", "CONFIG_DROPS", "LANES"};
+    string slice_names [SLICE_REGISTERS] = '{"FILTER", "MAX_DELAY", "STALE_COUNT", "RANGE_DROPS", "QUEUE_DROPS"};
+    if (target == 0 && address < TOP_REGISTERS) return top_names[address];
+    if (target >= 1 && target <= 4 && address < SLICE_REGISTERS)
+      return $sformatf("slice %0d %s", target - 1, slice_names[address]);
+    return $sformatf("target %0d address 0x%02h", target, address);
+  endfunction
+
+  // A send needs a gradient write since the previous send, or in its own cycle.
+  // A write lands 14 cycles after its tap, later under contention.
+  localparam int WRITE_DELAY     = 14;
+  localparam int CONTENTION_SLACK = 40;
+
+  function automatic bit write_between(int device, longint first_read, longint second_read);
+    foreach (tap_cycles[device][index])
+      if (tap_cycles[device][index] + WRITE_DELAY <= second_read &&
+          tap_cycles[device][index] + WRITE_DELAY + CONTENTION_SLACK >= first_read) return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_word(int device, logic [255:0] word, string what);
+    longint read_cycle = cycle - 2;
+    sends[device]++;
+    if (sends[device] > 2 * writes[device])
+      fail($sformatf("%s: word %0d sent %0d times after %0d gradient writes", what, device, sends[device],
+                     writes[device]));
+    else if (!write_between(device, last_send_read[device] < 0 ? 0 : last_send_read[device], read_cycle))
+      fail($sformatf("%s: word %0d sent with no gradient write since its send in %0d", what, device,
+                     last_send_read[device]));
+    last_send_read[device] = read_cycle;
+    for (int group = 0; group < group_count; group++) begin
+      logic [7:0] value;
+      int found;
+      if (unknown_pair[device][group]) continue;
+      value = word[8*group +: 8];
+      found = -1;
+      for (int index = 0; index < history[device][group].size(); index++)
+        if (history[device][group][index] == value) begin
+          found = index;
+          break;
+        end
+      if (found < 0) begin
+        fail($sformatf("%s: word %0d byte %0d is %0d, not a gradient of the pair at or after %0d (newest %0d)",
+                       what, device, group, $signed(value), $signed(history[device][group][0]),
+                       $signed(history[device][group][$])));
+        continue;
+      end
+      for (int index = 0; index < found; index++) void'(history[device][group].pop_front());
+    end
+    if (sweep_exact) begin
+      logic [255:0] expected;
+      expected = model.credit_word(device);
+      for (int group = 0; group < group_count; group++)
+        if (!unknown_pair[device][group] && word[8*group +: 8] != expected[8*group +: 8])
+          fail($sformatf("sweep: word %0d byte %0d is %0d, expected final %0d", device, group,
+                         $signed(word[8*group +: 8]), $signed(expected[8*group +: 8])));
+    end
+    last_sent[device] = word;
+    if (deadline_check && write_due[device].size() > 0 && write_due[device][0] < read_cycle) begin
+      longint waited = idle_count_ring[read_cycle & 4095] - idle_count_ring[write_due[device][0] & 4095];
+      if (waited > longest_wait) longest_wait = waited;
+    end
+    while (write_due[device].size() > 0 && write_due[device][0] <= read_cycle) void'(write_due[device].pop_front());
+  endfunction
+
+  function automatic void check_response(request_t request, beat_t beat);
+    config_field_t field = beat.field;
+    config_field_t expected = model.response_field(request.request, request.read_data, request.own_old);
+    string name = register_name(int'(request.request.target), int'(request.request.address));
+
+    responses_checked++;
+    if (!request.request.write && request.request.target == 1 && request.request.address == ADDR_QUEUE_DROPS) begin
+      queue_read_cycle.push_back(request.cycle);
+      queue_read_data.push_back(int'(field.data));
+    end
+    if (beat.kind != KIND_CONFIG || !beat.response || beat.reserved || beat.word != '0 ||
+        beat.device != request.requester)
+      fail($sformatf("response for %s (request at %0d): kind %0d response %0b reserved %0b device %0d, expected device %0d",
+                     name, request.cycle, beat.kind, beat.response, beat.reserved, beat.device, request.requester));
+    if (field.write != expected.write || field.target != expected.target || field.tag != expected.tag ||
+        field.address != expected.address || field.reserved_high != 0 || field.reserved_low != 0)
+      fail($sformatf("response for %s (request at %0d): field %h, expected %h", name, request.cycle, field, expected));
+    if (field.own_device != request.own_old && !(request.own_either && field.own_device == request.own_new))
+      fail($sformatf("response for %s: own device %0d, expected %0d", name, field.own_device, request.own_old));
+    if (request.lanes_read) begin
+      if (!(field.data inside {32'd8, 32'd16, 32'd32}))
+        fail($sformatf("LANES reads %0d, which can't take one word beat every four cycles", field.data));
+      model.lanes = int'(field.data);
+    end else if (!request.data_unknown && field.data != expected.data) begin
+      fail($sformatf("%s %s reads 0x%08h, expected 0x%08h (request at %0d)", request.request.write ? "write" : "read",
+                     name, field.data, expected.data, request.cycle));
+    end
+  endfunction
+
+  function automatic void check_credit_beat(logic [63:0] credit_data, longint accepted);
+    beat_t beat = cout_data_now;
+    string what = $sformatf("beat for credit to %0d accepted at %0d", credit_data[63:58], accepted);
+    if (!(beat.kind inside {KIND_CREDIT, KIND_CREDIT_WORD}) || beat.device != credit_data[63:58] ||
+        beat.field != credit_data || beat.reserved || beat.response) begin
+      fail($sformatf("%s: kind %0d device %0d credit %h response %0b", what, beat.kind, beat.device, beat.field,
+                     beat.response));
+      return;
+    end
+    if (beat.kind == KIND_CREDIT) begin
+      if (beat.word != '0) fail($sformatf("%s: kind 0 with a non-zero word", what));
+      return;
+    end
+    if (sweep_empty) fail($sformatf("%s: word %0d still pending after the drain", what, beat.device));
+    check_word(int'(beat.device), beat.word, what);
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (phase == PH_RESET && cycle >= assert_cycle + 3) begin
+      if (cout_valid_now || scale_valid_now || ready_now || stamp_valid_now)
+        fail($sformatf("in reset: fab_cout_valid %0b qm_scale_valid %0b qm_credit_ready %0b fab_stamp_valid %0b",
+                       cout_valid_now, scale_valid_now, ready_now, stamp_valid_now));
+    end
+    if (phase == PH_INIT && (cout_valid_now || scale_valid_now))
+      fail($sformatf("during init: fab_cout_valid %0b qm_scale_valid %0b", cout_valid_now, scale_valid_now));
+  endfunction
+
+  function automatic void check_time_base();
+    longint offset;
+    logic [31:0] delta;
+    if (phase == PH_RESET) begin
+      stamp_seen = 0;
+      return;
+    end
+    if (!stamp_valid_now) begin
+      if (stamp_seen) fail("fab_stamp_valid fell without a core reset");
+      stamp_seen = 0;
+      if (!stamp_late_reported && cycle - release_cycle > 400) begin
+        fail("local time still invalid 400 cycles after the core reset");
+        stamp_late_reported = 1;
+      end
+      return;
+    end
+    if (stamp_seen) begin
+      delta = stamp_now - stamp_previous;
+      if (delta[31]) fail($sformatf("fab_stamp ran backwards from %0d to %0d", stamp_previous, stamp_now));
+      if (stamp_now < stamp_previous) $display("INFO fab_stamp wrapped in cycle %0d", cycle);
+      else if (delta > 1) stamp_jumps++;
+      else if (delta == 0) stamp_holds++;
+    end else begin
+      stamp_valid_delay = cycle - release_cycle;
+    end
+    stamp_seen = 1;
+    stamp_previous = stamp_now;
+    offset = local_now - longint'(tod_now);
+    if ((offset > OFFSET_LIMIT || offset < -OFFSET_LIMIT) && cycle > time_grace_until) begin
+      fail($sformatf("local time %0d ns from time of day (fab_stamp %0d, tod_time %0d)", offset, stamp_now,
+                     tod_now));
+      time_grace_until = cycle + 200;
+    end
+  endfunction
+
+  // qm_credit_ready may only fall in RUN for a response that has waited
+  function automatic void check_ready();
+    bit justified = 0;
+    if (phase != PH_RUN || ready_now) return;
+    if (waiting.size() > 0 && waiting[0].cycle + READY_LATENCY <= cycle - 1) justified = 1;
+    if (scheduled.size() > 0 && scheduled[$].slot >= cycle - 1) justified = 1;
+    if (!justified) fail("qm_credit_ready low with no configuration response waiting");
+  endfunction
+
+  function automatic void assign_slot();
+    logic [63:0] unused;
+    bit idle = (phase == PH_RUN) && !credit_taken_at(cycle - 1, unused);
+    if (idle) idle_slots++;
+    idle_count_ring[cycle & 4095] = idle_slots;
+    if (!idle) return;
+    if (waiting.size() > 0 && waiting[0].cycle + READY_LATENCY <= cycle) begin
+      request_t request = waiting.pop_front();
+      longint start = request.cycle + READY_LATENCY;
+      if (last_response_slot + 1 > start) start = last_response_slot + 1;
+      if (cycle > start + 4)
+        fail($sformatf("response to the request at %0d takes slot %0d, more than six cycles after it could go (%0d)",
+                       request.cycle, cycle, start));
+      request.slot = cycle;
+      last_response_slot = cycle;
+      scheduled.push_back(request);
+    end
+  endfunction
+
+  function automatic void check_cout();
+    logic [63:0] credit_data;
+    beat_t beat = cout_data_now;
+    bit window = (phase == PH_RESET) && (cycle < assert_cycle + 3);
+
+    if (cout_valid_now && beat.kind != KIND_CONFIG && beat.device == trace_word)
+      $display("TRACE %0d beat kind %0d word %h", cycle, beat.kind, beat.word);
+    if (cout_valid_now) begin
+      beat_log.push_back('{cycle: cycle, data: cout_data_now});
+      if (beat_log.size() > 512) void'(beat_log.pop_front());
+      kind_count[beat.kind]++;
+    end
+    if ((phase == PH_RESET && !window) || phase == PH_INIT) return;
+
+    if (credit_taken_at(cycle - 3, credit_data)) begin
+      if (!cout_valid_now) begin
+        if (!window) fail($sformatf("no beat for the credit to %0d accepted at %0d", credit_data[63:58], cycle - 3));
+        return;
+      end
+      check_credit_beat(credit_data, cycle - 3);
+      return;
+    end
+
+    if (scheduled.size() > 0 && scheduled[0].slot + 2 == cycle) begin
+      request_t request = scheduled.pop_front();
+      if (!cout_valid_now) begin
+        if (!window) fail($sformatf("no response for the request at %0d in its idle slot %0d", request.cycle,
+                                    request.slot));
+        return;
+      end
+      check_response(request, beat);
+      return;
+    end
+
+    if (!cout_valid_now) return;
+    if (beat.kind != KIND_WORD || beat.reserved || beat.response || beat.field != '0) begin
+      fail($sformatf("beat kind %0d device %0d in an idle slot with no response due", beat.kind, beat.device));
+      return;
+    end
+    if (cycle - 2 < run_cycle) fail("kind 1 beat from a slot before init ended");
+    if (sweep_empty) fail($sformatf("word %0d sent in an idle slot after the drain", beat.device));
+    check_word(int'(beat.device), beat.word, $sformatf("idle-slot beat for word %0d", beat.device));
+  endfunction
+
+  function automatic void check_scale();
+    bit window = (phase == PH_RESET) && (cycle < assert_cycle + 3);
+    if ((phase == PH_RESET && !window) || phase == PH_INIT) return;
+    if (scale_valid_now) begin
+      if (scale_expected.size() == 0) begin
+        fail($sformatf("qm_scale_valid for device %0d with no word beat", scale_device_now));
+      end else begin
+        scale_update_t expected = scale_expected.pop_front();
+        longint latency = cycle - expected.cycle;
+        scale_updates++;
+        scale_cycles.push_back(cycle);
+        if (scale_latency < 0) scale_latency = latency;
+        else if (latency != scale_latency)
+          fail($sformatf("scale update of the beat at %0d after %0d cycles, earlier ones after %0d", expected.cycle,
+                         latency, scale_latency));
+        if (scale_device_now != expected.device)
+          fail($sformatf("qm_scale_device %0d, expected %0d (beat at %0d)", scale_device_now, expected.device,
+                         expected.cycle));
+        for (int lane = 0; lane < group_count; lane++)
+          if (scale_data_now[8*lane +: 8] != expected.scales[8*lane +: 8]) begin
+            fail($sformatf("scale of device %0d lane %0d is %0d, expected %0d (beat at %0d)", expected.device, lane,
+                           scale_data_now[8*lane +: 8], expected.scales[8*lane +: 8], expected.cycle));
+            break;
+          end
+      end
+    end
+    if (window || scale_expected.size() == 0) return;
+    if ((scale_latency >= 0 && cycle > scale_expected[0].cycle + scale_latency) ||
+        cycle > scale_expected[0].cycle + 64) begin
+      fail($sformatf("no scale update for the word beat at %0d", scale_expected[0].cycle));
+      void'(scale_expected.pop_front());
+    end
+  endfunction
+
+  function automatic void check_deadlines();
+    longint reference = cycle - 2;
+    if (!deadline_check || phase != PH_RUN) return;
+    for (int device = 0; device < device_count; device++) begin
+      if (write_due[device].size() == 0 || write_due[device][0] >= reference) continue;
+      if (idle_count_ring[reference & 4095] - idle_count_ring[write_due[device][0] & 4095] > 64) begin
+        fail($sformatf("word %0d pending since cycle %0d was not sent within 64 idle slots", device,
+                       write_due[device][0]));
+        write_due[device].delete();
+      end
+    end
+  endfunction
+
+  function automatic void monitor();
+    if (phase == PH_INIT && ready_now) begin
+      phase = PH_RUN;
+      run_cycle = cycle;
+      init_cycles_seen = int'(cycle - release_cycle);
+      // Synchronizer cycles, then 136 cycles of init
+      if (init_cycles_seen != sync_delay + 136)
+        fail($sformatf("qm_credit_ready rose %0d cycles after core_rst_n, expected %0d + 136 for init",
+                       init_cycles_seen, sync_delay));
+    end
+    check_reset_outputs();
+    check_time_base();
+    check_ready();
+    assign_slot();
+    check_cout();
+    check_scale();
+    check_deadlines();
+  endfunction
+
+  // CYCLE
+  // Outputs are sampled and checked a quarter period after the rising edge, the
+  // runs stage their inputs at half a period, and the staged inputs enter the
+  // model at three quarters, so the three never meet in one time step.
+  always begin
+    @(posedge core_clk);
+    #(quarter_ns);
+    cycle++;
+    fab_hdr_valid   = '0;
+    fab_hdr_data    = '0;
+    fab_cin_valid   = 1'b0;
+    fab_cin_data    = '0;
+    qm_credit_valid = 1'b0;
+    qm_credit_data  = '0;
+    for (int lane = 0; lane < 4; lane++) lane_tap[lane].valid = 0;
+    beat_staged = 0;
+    sample();
+    monitor();
+    if (cycle > cycle_limit) begin
+      $display("BENCH FAIL %s watchdog at cycle %0d", test_name, cycle);
+      $finish;
+    end
+    if (errors > ERROR_LIMIT) begin
+      $display("BENCH FAIL %s stopped after %0d mismatches", test_name, errors);
+      $finish;
+    end
+    #(2 * quarter_ns);
+    commit();
+  end
+
+  task automatic tick();
+    @(posedge core_clk);
+    #(2 * quarter_ns);
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) tick();
+  endtask
+
+  // RESETS
+  function automatic void core_assert();
+    core_rst_n   = 1'b0;
+    phase        = PH_RESET;
+    assert_cycle = cycle;
+  endfunction
+
+  function automatic void core_release();
+    core_rst_n    = 1'b1;
+    phase         = PH_INIT;
+    release_cycle = cycle;
+    stamp_seen    = 0;
+    stamp_late_reported = 0;
+    model.reset();
+    clear_tracking();
+  endfunction
+
+  task automatic wait_run();
+    int guard = 0;
+    while (!(phase == PH_RUN && stamp_valid_now)) begin
+      tick();
+      if (++guard > 600) begin
+        fail("engine not running with valid local time 600 cycles after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic startup(logic [47:0] tod_start);
+    tod_time <= tod_start;
+    phase = PH_RESET;
+    assert_cycle = 1;
+    idle(6);
+    tod_rst_n = 1'b1;
+    idle(3);
+    core_release();
+    tick();
+    wait_run();
+  endtask
+
+  // CONFIGURATION ACCESS
+  task automatic config_access(bit write, int target, int address, logic [31:0] data);
+    int guard = 0;
+    while (!stage_config(write, target, address, data)) begin
+      tick();
+      if (++guard > 300) begin
+        fail("configuration request could not be sent");
+        return;
+      end
+    end
+    tick();
+  endtask
+
+  task automatic config_write(int target, int address, logic [31:0] data);
+    config_access(1'b1, target, address, data);
+  endtask
+
+  task automatic config_read(int target, int address);
+    config_access(1'b0, target, address, '0);
+  endtask
+
+  task automatic wait_responses();
+    int guard = 0;
+    while (waiting.size() + scheduled.size() > 0 || scale_expected.size() > 0) begin
+      tick();
+      if (++guard > 400) begin
+        fail($sformatf("%0d responses and %0d scale updates never arrived", waiting.size() + scheduled.size(),
+                       scale_expected.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_all_registers();
+    for (int address = 0; address < top_register_count; address++) config_read(0, address);
+    for (int target = 1; target <= slice_count; target++)
+      for (int address = 0; address < slice_register_count; address++) config_read(target, address);
+    wait_responses();
+  endtask
+
+  // Rotating start, so that each register in turn is read first
+  task automatic read_registers_from(int first);
+    for (int offset = 0; offset < top_register_count + 4 * slice_register_count; offset++) begin
+      int index = (first + offset) % (TOP_REGISTERS + 4 * SLICE_REGISTERS);
+      if (index < TOP_REGISTERS) config_read(0, index);
+      else config_read(1 + (index - TOP_REGISTERS) / SLICE_REGISTERS, (index - TOP_REGISTERS) % SLICE_REGISTERS);
+    end
+  endtask
+
+  task automatic config_settle();
+    wait_responses();
+    idle(34);
+  endtask
+
+  // TRAFFIC
+  int      bank_order [4][4];
+  int      bank_position [4];
+  int      base_delay [64][32];
+  int      drift [64][32];
+  int      special_percent;
+  longint  special_delays [$];
+  logic [255:0] sender_word [64];
+
+  function automatic int next_bank(int slice);
+    if (bank_position[slice] == 0) begin
+      for (int index = 0; index < 4; index++) bank_order[slice][index] = index;
+      for (int index = 3; index > 0; index--) begin
+        int other = random_below(index + 1);
+        int keep = bank_order[slice][index];
+        bank_order[slice][index] = bank_order[slice][other];
+        bank_order[slice][other] = keep;
+      end
+    end
+    bank_position[slice] = (bank_position[slice] + 1) % 4;
+    return bank_order[slice][(bank_position[slice] + 3) % 4];
+  endfunction
+
+  function automatic int source_in_bank(int bank);
+    int upper = (random_below(4) != 0) ? random_below(4) : random_below(16);
+    int source = bank + 4 * upper;
+    return (source == FILLER_DEVICE) ? source - 4 : source;
+  endfunction
+
+  function automatic longint pair_delay(int source, int group);
+    longint delay;
+    if (base_delay[source][group] == 0) base_delay[source][group] = 40 + random_below(3000);
+    drift[source][group] += random_below(41) - 20;
+    if (drift[source][group] > 600) drift[source][group] = 600;
+    if (drift[source][group] < -600) drift[source][group] = -600;
+    delay = base_delay[source][group] + drift[source][group] + random_below(48);
+    return (delay < 0) ? 0 : delay;
+  endfunction
+
+  function automatic longint traffic_delay(int source, int group);
+    if (special_delays.size() > 0 && (group >> 3) != 0 && random_below(100) < special_percent)
+      return special_delays[random_below(special_delays.size())];
+    return pair_delay(source, group);
+  endfunction
+
+  // Lane k carries slice k, spread over the slice's banks
+  function automatic void spread_tap(int lane);
+    int bank = next_bank(lane);
+    int source = source_in_bank(bank);
+    int group = 8 * lane + ((random_below(4) != 0) ? random_below(2) : random_below(8));
+    tap(lane, source, group, traffic_delay(source, group));
+  endfunction
+
+  function automatic logic [255:0] next_sender_word(int sender);
+    logic [255:0] word = sender_word[sender];
+    repeat (4) word[8 * random_below(32) +: 8] = 8'(random32());
+    sender_word[sender] = word;
+    return word;
+  endfunction
+
+  function automatic int pick_sender();
+    return (random_below(2) != 0) ? 1 + random_below(4) : random_below(64);
+  endfunction
+
+  function automatic void random_word_beat();
+    int sender = pick_sender();
+    send_word((random_below(10) == 0) ? KIND_CREDIT_WORD : KIND_WORD, sender, next_sender_word(sender));
+  endfunction
+
+  function automatic void random_credit_cycle(int percent);
+    if (credit_queue.size() == 0 && random_below(100) < percent) credit(random_below(64));
+  endfunction
+
+  // A register that no traffic changes
+  function automatic bit stage_stable_read();
+    int choice = random_below(12);
+    case (choice)
+      0, 1, 2, 3: return stage_config(0, 0, choice == 3 ? ADDR_LANES : choice, '0);
+      4:  return stage_config(0, 0, ADDR_SCALE, '0);
+      5:  return stage_config(0, 1 + random_below(4), ADDR_FILTER, '0);
+      6:  return stage_config(0, 1 + random_below(4), ADDR_MAX_DELAY, '0);
+      7:  return stage_config(0, 1 + random_below(4), ADDR_QUEUE_DROPS, '0);
+      8:  return stage_config(0, 0, 8'h0A + random_below(200), '0);
+      9:  return stage_config(0, 5 + random_below(3), random_below(8), '0);
+      10: return stage_config(0, 1 + random_below(4), 8'h05 + random_below(100), '0);
+      default: return stage_config(1, 5 + random_below(3), random_below(8), 32'(random32()));
+    endcase
+  endfunction
+
+  function automatic void mark_unknown(int source, int group);
+    unknown_pair[source][group] = 1;
+    slice_unknown[group >> 3] = 1;
+  endfunction
+
+  // FINAL DRAIN AND SWEEP
+  // Credits to the filler keep every slot merged while the last gradients land,
+  // so the first sweep still finds the pending words.
+  task automatic drain_and_sweep();
+    for (int index = 0; index < 80; index++) begin
+      credit(FILLER_DEVICE);
+      tick();
+    end
+    sweep_exact = 1;
+    for (int device = 0; device < device_count; device++) begin
+      credit(device);
+      tick();
+    end
+    idle(8);
+    sweep_exact = 0;
+    idle(140);
+    sweep_empty = 1;
+    for (int device = 0; device < device_count; device++) begin
+      credit(device);
+      tick();
+    end
+    idle(8);
+    sweep_empty = 0;
+    for (int device = 0; device < device_count; device++) begin
+      logic [255:0] expected;
+      expected = model.credit_word(device);
+      for (int group = 0; group < group_count; group++)
+        if (!unknown_pair[device][group] && last_sent[device][8*group +: 8] != expected[8*group +: 8])
+          fail($sformatf("word %0d byte %0d last sent as %0d, final gradient %0d", device, group,
+                         $signed(last_sent[device][8*group +: 8]), $signed(expected[8*group +: 8])));
+    end
+  endtask
+
+  // Counters against the model, QUEUE_DROPS included, which must stay 0
+  task automatic finish_checks();
+    wait_responses();
+    read_all_registers();
+  endtask
+
+  // GRADIENT LATENCY AND THE SAME-CYCLE BYPASS
+  // For each k the only credit for word d is accepted k cycles after the tap, with
+  // d pending from an earlier gradient. The read in cycle T+14 meets the write.
+  function automatic logic [329:0] logged_beat(longint at, output bit found);
+    found = 0;
+    for (int index = beat_log.size() - 1; index >= 0; index--)
+      if (beat_log[index].cycle == at) begin
+        found = 1;
+        return beat_log[index].data;
+      end
+    return '0;
+  endfunction
+
+  task automatic latency_trials(int first_device, int groups, output int best_latency);
+    best_latency = -1;
+    idle(140);
+    for (int k = 11; k <= 16; k++) begin
+      int           device = first_device + k - 11;
+      int           group = random_below(groups);
+      int           other = (group + 8 * (1 + random_below(groups / 8 - 1))) % groups;
+      logic [7:0]   old_byte;
+      logic [7:0]   new_byte;
+      longint       tap_cycle = 0;
+      logic [329:0] data;
+      beat_t        beat;
+      bit           found;
+
+      for (int relative = -60; relative <= 30; relative++) begin
+        if (relative == -60 || relative == -54) tap(group >> 3, device, group, 300 + random_below(1500));
+        if (relative == -30) tap(other >> 3, device, other, 300 + random_below(1500));
+        if (relative == 0) begin
+          tap_result_t preview;
+          longint delay;
+          old_byte = model.gradient_byte[device][group];
+          for (int attempt = 0; attempt < 50; attempt++) begin
+            delay = 20 + random_below(2400);
+            preview = model.evaluate(device, group, delay, local_now);
+            if (preview.gradient != old_byte && preview.gradient != 0) break;
+          end
+          if (preview.gradient == old_byte || preview.gradient == 0)
+            fail($sformatf("latency trial %0d: no delay gives a new gradient for pair %0d/%0d", k, device, group));
+          new_byte = preview.gradient;
+          tap(group >> 3, device, group, delay);
+          tap_cycle = cycle;
+        end
+        if (relative >= -50 && relative <= 26)
+          credit((relative == k || relative == 22) ? device : FILLER_DEVICE);
+        tick();
+      end
+
+      // Credit timing as planned
+      found = 0;
+      foreach (credit_log_cycle[index])
+        if (credit_log_cycle[index] == tap_cycle + k && credit_log_data[index][63:58] == device) found = 1;
+      if (!found) begin
+        fail($sformatf("latency trial %0d: credit not accepted in cycle T+%0d", k, k));
+        continue;
+      end
+      data = logged_beat(tap_cycle + k + 3, found);
+      beat = data;
+      if (!found || beat.kind != KIND_CREDIT_WORD) begin
+        fail($sformatf("latency trial %0d: no kind 2 beat for pending word %0d", k, device));
+        continue;
+      end
+      if (beat.word[8*group +: 8] == new_byte) begin
+        if (best_latency < 0) best_latency = k + 2;
+        if (k < 13) fail($sformatf("latency trial %0d: read in T+%0d already has the new gradient", k, k + 1));
+      end else begin
+        if (k >= 13)
+          fail($sformatf("latency trial %0d: read in T+%0d returns %0d, expected the new gradient %0d (old %0d)", k,
+                         k + 1, $signed(beat.word[8*group +: 8]), $signed(new_byte), $signed(old_byte)));
+      end
+
+      // Pending after the read: set again by the write unless the read came later
+      data = logged_beat(tap_cycle + 25, found);
+      beat = data;
+      if (!found) fail($sformatf("latency trial %0d: no beat for the credit in T+22", k));
+      else if (k <= 13 && (beat.kind != KIND_CREDIT_WORD || beat.word != model.credit_word(device)))
+        fail($sformatf("latency trial %0d: word %0d not resent with its final content (kind %0d)", k, device,
+                       beat.kind));
+      else if (k > 13 && beat.kind != KIND_CREDIT)
+        fail($sformatf("latency trial %0d: word %0d sent again though the read followed the write", k, device));
+      idle(30);
+    end
+  endtask
+
+  // Slice 0 QUEUE_DROPS as answered to the request of a given cycle
+  function automatic int queue_read_at(longint request_cycle);
+    foreach (queue_read_cycle[index])
+      if (queue_read_cycle[index] == request_cycle) return queue_read_data[index];
+    fail($sformatf("no QUEUE_DROPS response for the request at %0d", request_cycle));
+    return 0;
+  endfunction
+
+  // One sample offered to slice 0 in every cycle of the window
+  function automatic real window_rate(longint first_read, longint second_read);
+    int  drops = queue_read_at(second_read) - queue_read_at(first_read);
+    real window = real'(second_read - first_read);
+    $display("INFO slice 0 queue drops over %0d cycles: %0d", second_read - first_read, drops);
+    return (window - drops) / window;
+  endfunction
+
+  // RUNS
+
+  // WORKLOAD
+  task automatic run_workload();
+    longint window_start;
+    longint window_end;
+    int     latency;
+    int     phase_cycle;
+
+    startup(48'h0000_3F00_0000 + 48'(random32() % 100000));
+    config_read(0, ADDR_LANES);
+    config_read(0, ADDR_ID);
+    config_write(0, ADDR_EPOCH_SHIFT, 8);
+    config_write(0, ADDR_SCALE, {8'd6, 8'd24, 8'd120});
+    config_write(4, ADDR_MAX_DELAY, 2500);
+    config_write(3, ADDR_FILTER, {16'd0, 8'd3, 8'd2});
+    config_settle();
+    special_percent = 2;
+    special_delays = '{-1, -300, 2501, 2600, 65535, 65536};
+
+    // Full traffic, word beats every four cycles
+    window_start = 0;
+    window_end = 0;
+    for (phase_cycle = 0; phase_cycle < 3200; phase_cycle++) begin
+      for (int lane = 0; lane < 4; lane++) spread_tap(lane);
+      random_credit_cycle(50);
+      if (phase_cycle % 4 == 0) random_word_beat();
+      else if (phase_cycle == 1001 || phase_cycle == 2025) begin
+        if (!stage_config(0, 1, ADDR_QUEUE_DROPS, '0)) fail("window read not sent");
+      end else if (phase_cycle % 53 == 27) void'(stage_stable_read());
+      if (phase_cycle == 1001) window_start = cycle;
+      if (phase_cycle == 2025) window_end = cycle;
+      tick();
+    end
+    special_percent = 0;
+    config_settle();
+    $display("FIGURE spread_rate %0.3f", window_rate(window_start, window_end));
+    $display("FIGURE scale_rate %0.3f", real'(count_scale_window(window_start)) / 1024.0);
+
+    latency_trials(20, 32, latency);
+    $display("FIGURE gradient_latency %0d", latency);
+
+    // Word beats closer than four cycles
+    for (int index = 0; index < 24; index++) begin
+      if (index % 3 != 1) random_word_beat();
+      tick();
+    end
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  function automatic int count_scale_window(longint start);
+    int count = 0;
+    foreach (scale_cycles[index])
+      if (scale_cycles[index] >= start + scale_latency && scale_cycles[index] < start + scale_latency + 1024)
+        count++;
+    return count;
+  endfunction
+
+  // BANK PATTERNS AND THE ONE-BANK RATE
+  task automatic run_banks();
+    int     pattern [8] = '{0, 1, 2, 0, 3, 1, 2, 3};
+    longint reads [2];
+    real    rate;
+
+    startup(48'h0001_0000_0000 - 48'd40_000_000 + 48'(random32() % 1000));
+    config_read(0, ADDR_LANES);
+    config_settle();
+
+    // Fixed pattern on every slice, one sample per cycle
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 1100; index++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (round == 0) begin
+            int source = source_in_bank(pattern[(index + lane) % 8]);
+            int group = 8 * lane + random_below(8);
+            tap(lane, source, group, pair_delay(source, group));
+          end else begin
+            spread_tap(lane);
+          end
+        end
+        random_credit_cycle(40);
+        if (index % 6 == 0) random_word_beat();
+        else if (index == 37 || index == 1061) begin
+          if (!stage_config(0, 1, ADDR_QUEUE_DROPS, '0)) fail("window read not sent");
+          reads[index == 37 ? 0 : 1] = cycle;
+        end
+        tick();
+      end
+      config_settle();
+      rate = window_rate(reads[0], reads[1]);
+      $display("INFO %s pattern: slice 0 takes %0.3f samples per cycle", round == 0 ? "fixed" : "balanced random",
+               rate);
+      if (rate < 1.0) fail("spread traffic at one sample per cycle was not taken without drops");
+    end
+    read_all_registers();
+
+    // One bank of slice 0 at one sample per cycle, the others spread. A bank
+    // dispatches three samples in six cycles, so the window is a multiple of six.
+    for (int index = 0; index < 1300; index++) begin
+      int source = 4 * random_below(15);
+      int group = random_below(8);
+      mark_unknown(source, group);
+      tap(0, source, group, pair_delay(source, group));
+      for (int lane = 1; lane < 4; lane++) spread_tap(lane);
+      random_credit_cycle(50);
+      if (index == 101 || index == 1127) begin
+        if (!stage_config(0, 1, ADDR_QUEUE_DROPS, '0)) fail("window read not sent");
+        reads[index == 101 ? 0 : 1] = cycle;
+      end
+      tick();
+    end
+    config_settle();
+    rate = window_rate(reads[0], reads[1]);
+    $display("FIGURE one_bank_rate %0.3f", rate);
+    if (rate < 0.49) fail("one bank takes fewer than one sample every two cycles");
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // SCALE LANES
+  task automatic scale_beats(int sender, int count, int spacing, int stale_lane, int busy_lane, logic [7:0] stale_value);
+    logic [255:0] word = sender_word[sender];
+    logic [7:0]   settled = 0;
+    word[8*stale_lane +: 8] = stale_value;
+    for (int index = 0; index < count; index++) begin
+      word[8*busy_lane +: 8] = 8'(random32());
+      send_word(index % 3 == 2 ? KIND_CREDIT_WORD : KIND_WORD, sender, word);
+      tick();
+      if (index == 0) settled = model.scale_byte[sender][stale_lane];
+      else if (model.scale_byte[sender][stale_lane] != settled) fail("model: stale lane moved on a resend");
+      idle(spacing - 1);
+    end
+    sender_word[sender] = word;
+  endtask
+
+  task automatic resend_unchanged(int sender, int spacing);
+    logic [255:0] previous;
+    send_word(KIND_WORD, sender, sender_word[sender]);
+    tick();
+    previous = model.scale_word(sender);
+    idle(spacing - 1);
+    for (int index = 0; index < 3; index++) begin
+      send_word(KIND_WORD, sender, sender_word[sender]);
+      tick();
+      if (model.scale_word(sender) != previous) fail("model: unchanged word moved a scale");
+      idle(spacing - 1);
+    end
+  endtask
+
+  task automatic run_scale();
+    startup(48'h0000_0100_0000 + 48'(random32() % 5000));
+    config_read(0, ADDR_LANES);
+    config_settle();
+    for (int sender = 0; sender < device_count; sender++)
+      for (int lane = 0; lane < group_count; lane++) sender_word[sender][8*lane +: 8] = 8'(random32());
+
+    // Reset settings: band 0, the stale lane goes straight to its target
+    scale_beats(5, 24, 4, 0, 1, 8'sd40);
+    scale_beats(6, 12, 5, 7, 31, -8'sd90);
+    resend_unchanged(5, 4);
+    resend_unchanged(6, 9);
+
+    // With a band, a stale lane stops at the band edge and stays
+    config_write(0, ADDR_SCALE, {8'd10, 8'd40, 8'd100});
+    config_settle();
+    scale_beats(5, 24, 4, 0, 1, 8'sd40);
+    scale_beats(9, 16, 4, 12, 13, -8'sd128);
+    resend_unchanged(9, 4);
+
+    // Interleaved senders four cycles apart, and one sender at four cycles
+    for (int index = 0; index < 60; index++) begin
+      int sender = (index % 3 == 0) ? 11 : ((random_below(2) != 0) ? 11 : 12 + random_below(3));
+      send_word(KIND_WORD, sender, next_sender_word(sender));
+      idle(4);
+    end
+
+    // Saturation and extreme settings
+    config_write(0, ADDR_SCALE, {8'd0, 8'd255, 8'd0});
+    config_settle();
+    send_word(KIND_WORD, 20, {32{8'h80}});
+    idle(4);
+    send_word(KIND_WORD, 21, {32{8'h7F}});
+    idle(4);
+    config_write(0, ADDR_SCALE, {8'd255, 8'd255, 8'd255});
+    config_settle();
+    for (int index = 0; index < 8; index++) begin
+      send_word(KIND_WORD, 20 + index % 2, next_sender_word(20 + index % 2));
+      idle(4);
+    end
+    config_write(0, ADDR_SCALE, {8'd3, 8'd1, 8'd255});
+    config_settle();
+    for (int index = 0; index < 16; index++) begin
+      send_word(KIND_CREDIT_WORD, 30, next_sender_word(30));
+      idle(4 + random_below(3));
+    end
+
+    // Word beats closer than four cycles, kind 0 and kind 3 between them
+    config_write(0, ADDR_SCALE, {8'd4, 8'd20, 8'd128});
+    config_settle();
+    for (int gap = 1; gap <= 5; gap++) begin
+      send_word(KIND_WORD, 40, next_sender_word(40));
+      idle(gap);
+      send_word(KIND_WORD, 41, next_sender_word(41));
+      idle(gap);
+      send_word(KIND_WORD, 40, next_sender_word(40));
+      idle(8);
+    end
+    send_word(KIND_WORD, 42, next_sender_word(42));
+    tick();
+    void'(stage_config(0, 0, ADDR_ID, '0));
+    tick();
+    stage_beat(credit_beat(KIND_CREDIT, random_credit(42), '0));
+    tick();
+    idle(1);
+    send_word(KIND_WORD, 42, next_sender_word(42));
+    idle(6);
+    config_read(0, ADDR_BEAT_DROPS);
+    config_read(0, ADDR_STATUS);
+    config_read(0, ADDR_STATUS);
+
+    // One word beat every four cycles with gradients flowing
+    for (int index = 0; index < 400; index++) begin
+      if (index % 4 == 0) random_word_beat();
+      if (index % 3 == 0) spread_tap(random_below(4));
+      random_credit_cycle(30);
+      tick();
+    end
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // STALE RULE AND EPOCH EDGES
+  typedef struct {
+    int     source;
+    int     group;
+    longint prime_epoch;
+    longint revisit_epoch;
+    int     position;   // 0 first cycle, 1 middle, 2 last cycle of the epoch
+  } stale_pair_t;
+
+  typedef struct {
+    longint due;
+    int     source;
+    int     group;
+    longint delay;      // 0 for the pair's own delay
+  } queued_tap_t;
+
+  queued_tap_t queued_taps [$];
+
+  function automatic longint epoch_now();
+    return local_now >> model.epoch_shift;
+  endfunction
+
+  function automatic int epoch_position();
+    longint mask = (longint'(1) << model.epoch_shift) - 1;
+    longint offset = local_now & mask;
+    if (offset == mask) return 2;
+    if (offset >= (mask + 1) / 2) return 1;
+    return 0;
+  endfunction
+
+  function automatic int first_free_lane();
+    for (int lane = 0; lane < 4; lane++) if (!lane_tap[lane].valid) return lane;
+    return -1;
+  endfunction
+
+  function automatic void issue_queued_taps();
+    for (int index = 0; index < queued_taps.size(); index++) begin
+      if (first_free_lane() < 0) return;
+      if (queued_taps[index].due > cycle) continue;
+      tap(first_free_lane(), queued_taps[index].source, queued_taps[index].group,
+          queued_taps[index].delay > 0 ? queued_taps[index].delay :
+                                         pair_delay(queued_taps[index].source, queued_taps[index].group));
+      queued_taps.delete(index);
+      index--;
+    end
+  endfunction
+
+  task automatic run_stale();
+    int          gaps [9] = '{1, 2, 3, 7, 8, 9, 15, 16, 17};
+    int          offsets [4] = '{0, 1, 3, 6};
+    stale_pair_t pairs [$];
+    longint      base_epoch;
+    longint      last_epoch;
+    longint      current;
+    int          done_position;
+    int          revisits [3] = '{0, 0, 0};
+
+    startup(48'h0000_2000_0000 + 48'(random32() % 100000));
+    config_write(0, ADDR_EPOCH_SHIFT, 8);
+    config_write(1, ADDR_FILTER, {16'd0, 8'd1, 8'd2});
+    config_settle();
+    base_epoch = epoch_now() + 2;
+
+    for (int offset_index = 0; offset_index < 4; offset_index++)
+      for (int gap_index = 0; gap_index < 9; gap_index++) begin
+        stale_pair_t pair;
+        int index = offset_index * 9 + gap_index;
+        pair.source        = index + 1;
+        pair.group         = (index * 5) % 32;
+        pair.prime_epoch   = base_epoch + offsets[offset_index];
+        pair.revisit_epoch = pair.prime_epoch + gaps[gap_index];
+        pair.position      = (gap_index + offset_index) % 3;
+        pairs.push_back(pair);
+      end
+    last_epoch = base_epoch + 6 + 17 + 1;
+
+    // Walk the epochs, acting in the first cycle, the middle and the last cycle of each
+    while (epoch_now() < base_epoch) tick();
+    current = -1;
+    done_position = -1;
+    while (epoch_now() <= last_epoch) begin
+      int position = epoch_position();
+      if (epoch_now() != current) begin
+        current = epoch_now();
+        done_position = -1;
+      end
+      if (position > done_position) begin
+        done_position = position;
+        foreach (pairs[index]) begin
+          if (current == pairs[index].revisit_epoch && position == pairs[index].position) begin
+            if (first_free_lane() < 0) fail("stale test: more revisits than lanes in one cycle");
+            else begin
+              revisits[position]++;
+              tap(first_free_lane(), pairs[index].source, pairs[index].group,
+                  pair_delay(pairs[index].source, pairs[index].group));
+              queued_taps.push_back('{due: cycle + 5, source: pairs[index].source, group: pairs[index].group,
+                                      delay: 0});
+            end
+          end
+          if (current == pairs[index].prime_epoch && position == 1) begin
+            queued_taps.push_back('{due: cycle, source: pairs[index].source, group: pairs[index].group,
+                                    delay: 600 + 40 * index});
+            queued_taps.push_back('{due: cycle + 6, source: pairs[index].source, group: pairs[index].group,
+                                    delay: 2400 + 40 * index});
+          end
+        end
+      end
+      issue_queued_taps();
+
+      // Light background on other pairs
+      if (first_free_lane() >= 0 && random_below(6) == 0) begin
+        int source = 40 + random_below(23);
+        int group = random_below(32);
+        tap(first_free_lane(), source, group, pair_delay(source, group));
+      end
+      random_credit_cycle(30);
+      tick();
+    end
+    while (queued_taps.size() > 0) begin
+      issue_queued_taps();
+      tick();
+    end
+    $display("INFO revisits in the first cycle of an epoch %0d, in the middle %0d, in the last cycle %0d", revisits[0],
+             revisits[1], revisits[2]);
+    if (revisits[0] + revisits[1] + revisits[2] != pairs.size()) fail("stale test: some revisits were not made");
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // IDLE-SLOT POINTER
+  // Word 50 is written in every cycle (slices 2 and 3 in turn, so no bank waits)
+  // and word 40 takes every other slot merged. Word 10 and the other single
+  // writes must still leave within 64 idle slots.
+  task automatic run_pointer();
+    startup(48'h0000_0400_0000 + 48'(random32() % 5000));
+    deadline_check = 1;
+    tap(0, 10, 3, 500);
+    tap(1, 20, 12, 700);
+    tap(2, 33, 17, 900);
+    tap(3, 3, 30, 1100);
+    tick();
+    for (int index = 0; index < 900; index++) begin
+      int other = 1 + random_below(62);
+      if (index % 2 == 0) credit(40);
+      if (index % 41 == 7) credit(50);
+      tap(2 + index % 2, 50, 16 + 8 * (index % 2) + random_below(8), pair_delay(50, 16));
+      if (index % 4 == 0) tap(0, 40, random_below(16), pair_delay(40, 0));
+      if (index % 200 == 101) tap(1, 10, 8 + random_below(8), pair_delay(10, 8));
+      if (index % 4 == 2 && !(other inside {10, 40, 50})) tap(0, other, random_below(8), 300);
+      tick();
+    end
+    idle(200);
+    deadline_check = 0;
+    $display("INFO longest wait of a pending word: %0d idle slots", longest_wait);
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // REGISTER MAP, RESPONSE BEATS AND REQUEST DROPS
+  task automatic run_registers();
+    int shift_values [8] = '{7, 8, 29, 28, 31, 0, 20, 16};
+    int read_only [6] = '{ADDR_ID, ADDR_TAP_DROPS, ADDR_BEAT_DROPS, ADDR_RESPONSE_DROPS, ADDR_CONFIG_DROPS,
+                          ADDR_LANES};
+    int absent [5] = '{8'h0A, 8'h0F, 8'h10, 8'h80, 8'hFF};
+    startup(48'h0000_0000_1000 + 48'(random32() % 5000));
+    read_all_registers();
+
+    // Field masks
+    config_write(0, ADDR_OWN_DEVICE, 32'hFFFF_FFFF);
+    config_read(0, ADDR_OWN_DEVICE);
+    config_write(0, ADDR_SCALE, 32'hFFFF_FFFF);
+    config_read(0, ADDR_SCALE);
+    config_write(0, ADDR_SCALE, 32'h0012_3456);
+    config_read(0, ADDR_SCALE);
+    for (int target = 1; target <= 4; target++) begin
+      config_write(target, ADDR_FILTER, 32'hFFFF_FFFF);
+      config_read(target, ADDR_FILTER);
+      config_write(target, ADDR_MAX_DELAY, 32'hFFFF_0000 | (target * 32'h1111));
+      config_read(target, ADDR_MAX_DELAY);
+    end
+
+    // EPOCH_SHIFT range
+    foreach (shift_values[index]) begin
+      config_write(0, ADDR_EPOCH_SHIFT, shift_values[index]);
+      config_read(0, ADDR_EPOCH_SHIFT);
+    end
+
+    // Read-only and absent registers
+    foreach (read_only[index]) begin
+      config_write(0, read_only[index], 32'hA5A5_5A5A);
+      config_read(0, read_only[index]);
+    end
+    for (int target = 1; target <= 4; target++)
+      for (int address = ADDR_STALE_COUNT; address <= ADDR_QUEUE_DROPS; address++) begin
+        config_write(target, address, 32'hFFFF_FFFF);
+        config_read(target, address);
+      end
+    foreach (absent[index]) begin
+      config_write(0, absent[index], 32'hFFFF_FFFF);
+      config_read(0, absent[index]);
+      config_write(1 + index % 4, absent[index], 32'hFFFF_FFFF);
+      config_read(1 + index % 4, absent[index]);
+    end
+    for (int target = 5; target <= 7; target++)
+      for (int address = 0; address < 10; address++) begin
+        config_write(target, address, 32'hFFFF_FFFF);
+        config_read(target, address);
+      end
+    read_all_registers();
+
+    // Response beats are never executed
+    config_write(0, ADDR_OWN_DEVICE, 32'd9);
+    config_settle();
+    stage_response_beat(1, 0, ADDR_OWN_DEVICE, 32'd42);
+    tick();
+    stage_response_beat(1, 0, ADDR_EPOCH_SHIFT, 32'd9);
+    tick();
+    stage_response_beat(1, 0, ADDR_SCALE, 32'h0055_6677);
+    tick();
+    stage_response_beat(1, 1, ADDR_FILTER, 32'h0000_0101);
+    tick();
+    stage_response_beat(1, 3, ADDR_MAX_DELAY, 32'd5);
+    tick();
+    stage_response_beat(0, 0, ADDR_STATUS, 32'd0);
+    tick();
+    void'(stage_config(0, 0, ADDR_RESPONSE_DROPS, '0));
+    tick();
+    stage_response_beat(1, 0, ADDR_OWN_DEVICE, 32'd43);
+    tick();
+    idle(40);
+    config_read(0, ADDR_STATUS);
+    config_read(0, ADDR_STATUS);
+    read_all_registers();
+
+    // Requests beyond four outstanding
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 5 + round; index++) begin
+        stage_beat(config_beat(6'(random_below(64)), 1'b0,
+                               request_field(0, index % 5, (round + index) % 10, '0)));
+        tick();
+      end
+      wait_responses();
+    end
+    config_read(0, ADDR_CONFIG_DROPS);
+    config_read(0, ADDR_STATUS);
+    idle(4);
+    config_read(0, ADDR_STATUS);
+
+    // Responses against traffic, requester fields and OWN_DEVICE changes
+    for (int index = 0; index < 400; index++) begin
+      if (index % 2 == 0) spread_tap(random_below(4));
+      random_credit_cycle(50);
+      if (index % 100 == 30) begin
+        void'(stage_config(1, 0, ADDR_OWN_DEVICE, 32'(random_below(64))));
+      end else if (index % 9 == 0) void'(stage_stable_read());
+      else if (index % 37 == 5) stage_response_beat(random_below(2), random_below(5), random_below(10), random32());
+      tick();
+    end
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // LONG CORE RESET, STAMP WRAP AND RANGE
+  task automatic traffic_burst(int cycles, int word_spacing);
+    for (int index = 0; index < cycles; index++) begin
+      for (int lane = 0; lane < 4; lane++) if (random_below(4) != 0) spread_tap(lane);
+      random_credit_cycle(50);
+      if (word_spacing > 0 && index % word_spacing == 0) random_word_beat();
+      tick();
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [47:0] wrap_start = 48'h0001_0000_0000 - 48'd4500 + 48'(random32() % 200);
+    startup(wrap_start);
+    config_write(2, ADDR_MAX_DELAY, 1000);
+    config_write(3, ADDR_MAX_DELAY, 32'h7FFF);
+    config_settle();
+    special_percent = 4;
+    special_delays = '{999, 1000, 1001, 32'h7FFF, 32'h8000, 65535, 65536, -1, -1000, 64'h7FFF_FFFF,
+                       -64'h8000_0000};
+    traffic_burst(1500, 8);
+
+    // Long reset in mid-traffic
+    core_assert();
+    for (int index = 0; index < 1200; index++) begin
+      for (int lane = 0; lane < 4; lane++) spread_tap(lane);
+      if (index % 5 == 0) credit(random_below(64));
+      if (index % 7 == 0) random_word_beat();
+      tick();
+    end
+    core_release();
+    for (int lane = 0; lane < 4; lane++) spread_tap(lane);
+    random_word_beat();
+    credit(12);
+    tick();
+    void'(stage_config(0, 0, ADDR_ID, '0));
+    tap(1, 5, 9, 200);
+    tick();
+    for (int index = 2; phase != PH_RUN; index++) begin
+      if (index <= 90) tap(index % 4, 7, 8 * (index % 4) + 1, 300);
+      if (index == 4 || index == 12 || index == 60) random_word_beat();
+      tick();
+      if (index > 400) break;
+    end
+
+    // First cycle after init, and later samples of the same pairs to show that it was taken
+    for (int lane = 0; lane < 4; lane++) tap(lane, 2 + lane, 8 * lane + 5, 250 + lane);
+    random_word_beat();
+    credit(2);
+    tick();
+    idle(6);
+    for (int lane = 0; lane < 4; lane++) tap(lane, 2 + lane, 8 * lane + 5, 900 + 100 * lane);
+    tick();
+    config_read(0, ADDR_TAP_DROPS);
+    config_read(0, ADDR_BEAT_DROPS);
+    config_write(2, ADDR_MAX_DELAY, 1000);
+    config_write(3, ADDR_MAX_DELAY, 32'h7FFF);
+    config_settle();
+
+    // Across the 2^32 wrap of the stamp
+    special_percent = 5;
+    while (stamp_now >= 32'h0000_2000) begin
+      traffic_burst(1, 8);
+      if (cycle > 19000) break;
+    end
+    traffic_burst(1200, 8);
+    special_percent = 0;
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // EVERY REGISTER READ IN THE FIRST CYCLE AFTER INIT
+  task automatic disturb_registers();
+    config_write(0, ADDR_OWN_DEVICE, 32'(1 + random_below(63)));
+    config_write(0, ADDR_EPOCH_SHIFT, 32'(9 + random_below(19)));
+    config_write(0, ADDR_SCALE, 32'(random32() | 32'h0001_0000));
+    config_write(1 + random_below(4), ADDR_FILTER, 32'h0000_0A05);
+    config_write(1 + random_below(4), ADDR_MAX_DELAY, 32'd77);
+    send_word(KIND_WORD, 3, next_sender_word(3));
+    tick();
+    send_word(KIND_WORD, 3, next_sender_word(3));
+    tick();
+    stage_response_beat(0, 0, 0, 0);
+    tick();
+    for (int lane = 0; lane < 4; lane++) tap(lane, 4 * lane + 1, 8 * lane + 2, -5);
+    tick();
+    wait_responses();
+    for (int index = 0; index < 6; index++) begin
+      stage_beat(config_beat(6'(random_below(64)), 1'b0, request_field(0, 0, ADDR_ID, '0)));
+      tick();
+    end
+    for (int index = 0; index < 60; index++) begin
+      for (int lane = 0; lane < 4; lane++) spread_tap(lane);
+      random_credit_cycle(50);
+      if (index % 4 == 0) random_word_beat();
+      tick();
+    end
+  endtask
+
+  task automatic run_init_read();
+    startup(48'h0000_0010_0000 + 48'(random32() % 5000));
+    config_read(0, ADDR_LANES);
+    config_settle();
+    for (int first = 0; first < top_register_count + 4 * slice_register_count; first++) begin
+      disturb_registers();
+      core_assert();
+      for (int index = 0; index < 4 + random_below(6); index++) begin
+        for (int lane = 0; lane < 4; lane++) spread_tap(lane);
+        tick();
+      end
+      core_release();
+      tap(0, 6, 6, 100);
+      random_word_beat();
+      tick();
+      tap(2, 6, 22, 100);
+      tick();
+      while (phase != PH_RUN) tick();
+      tap(1, 6, 14, 500);
+      read_registers_from(first);
+      tap(1, 6, 14, 1500);
+      wait_responses();
+      if (first % 5 == 0) begin
+        // Scales and credit words are back at their reset values
+        config_write(0, ADDR_SCALE, {8'd255, 8'd16, 8'd128});
+        config_settle();
+        send_word(KIND_WORD, 3, next_sender_word(3));
+        credit(6);
+        tick();
+        credit(3);
+        idle(8);
+      end
+    end
+    traffic_burst(200, 5);
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // RESPONSES AGAINST A SATURATING QUEUE MANAGER
+  task automatic run_config_credit();
+    startup(48'h0000_0800_0000 + 48'(random32() % 5000));
+    config_write(0, ADDR_OWN_DEVICE, 32'd42);
+    config_read(0, ADDR_LANES);
+    config_settle();
+    for (int index = 0; index < 1200; index++) begin
+      while (credit_queue.size() < 2) credit(random_below(64));
+      if (random_below(2) == 0) spread_tap(random_below(4));
+      if (index % 4 == 0) begin
+        if (index % 200 == 100) begin
+          if (!stage_config(1, 0, ADDR_OWN_DEVICE, 32'(random_below(64)))) fail("request not sent");
+        end else if (!stage_stable_read()) fail("request not sent with four outstanding");
+      end else if (index % 8 == 2) random_word_beat();
+      tick();
+    end
+
+    // Four requests back to back, still against a credit in every cycle
+    for (int round = 0; round < 4; round++) begin
+      wait_responses_with_credits();
+      for (int index = 0; index < 4; index++) begin
+        while (credit_queue.size() < 2) credit(random_below(64));
+        if (!stage_config(0, 0, random_below(10), '0)) fail("request not sent");
+        tick();
+      end
+    end
+    wait_responses_with_credits();
+    credit_queue.delete();
+    wait_responses();
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  task automatic wait_responses_with_credits();
+    int guard = 0;
+    while (waiting.size() + scheduled.size() > 0) begin
+      while (credit_queue.size() < 2) credit(random_below(64));
+      tick();
+      if (++guard > 200) begin
+        fail("responses never arrived against the saturating queue manager");
+        return;
+      end
+    end
+  endtask
+
+  // SAME-PAIR SPACING, LANES OF ONE CYCLE, FILTER SETTINGS AND BYPASS
+  task automatic run_pairs();
+    int latency;
+    int source;
+    int group;
+    int pair_source [3];
+    int pair_group [3];
+    startup(48'h0000_0040_0000 + 48'(random32() % 5000));
+    config_write(1, ADDR_FILTER, {16'd0, 8'd0, 8'd0});
+    config_write(2, ADDR_FILTER, {16'd0, 8'd1, 8'd7});
+    config_write(3, ADDR_FILTER, {16'd0, 8'd5, 8'd3});
+    config_write(4, ADDR_FILTER, {16'd0, 8'd255, 8'd5});
+    config_settle();
+
+    // Samples of one pair one, two and three cycles apart, with a neighbour in the bank
+    for (int round = 0; round < 60; round++) begin
+      int spacing = 1 + round % 3;
+      int burst = 3 + random_below(2);
+      for (int slice = 0; slice < 3; slice++) begin
+        pair_source[slice] = source_in_bank(round % 4);
+        pair_group[slice] = 8 * slice + random_below(8);
+      end
+      for (int index = 0; index < burst; index++) begin
+        for (int slice = 0; slice < 3; slice++)
+          tap(slice, pair_source[slice], pair_group[slice], pair_delay(pair_source[slice], pair_group[slice]));
+        if (index == 1) tap(3, pair_source[0] ^ 4, 24 + random_below(8), 400);
+        credit(pair_source[random_below(3)]);
+        idle(spacing);
+      end
+      if (round % 4 == 3) begin
+        // Neighbour rows of one bank on alternate cycles
+        for (int index = 0; index < 6; index++) begin
+          source = (index % 2 == 0) ? 8 : 12;
+          tap(0, source, 3, pair_delay(source, 3));
+          credit(source);
+          tick();
+        end
+      end
+      idle(6);
+    end
+
+    // Lanes of one cycle
+    for (int round = 0; round < 40; round++) begin
+      int slice = round % 4;
+      int lanes = 2 + round % 3;
+      source = source_in_bank(random_below(4));
+      group = 8 * slice + random_below(8);
+      for (int lane = 0; lane < lanes; lane++) tap(lane, source, group, pair_delay(source, group));
+      if (lanes < 4) tap(3, source ^ 16, group, pair_delay(source ^ 16, group));
+      credit(source);
+      tick();
+      if (round % 2 == 0) begin
+        tap(0, source, group, pair_delay(source, group));
+        tap(1, source, group, 0);
+        tick();
+      end
+      idle(16);
+    end
+
+    // Count saturation at MIN_COUNT 255 and extreme delays
+    for (int index = 0; index < 300; index++) begin
+      tap(3, 17, 29, (index % 50 == 0) ? 65535 : pair_delay(17, 29));
+      if (index % 7 == 0) tap(0, 21, 2, (index % 14 == 0) ? 0 : 1);
+      if (index % 5 == 0) tap(1, 22, 9, (index % 10 == 0) ? 0 : 65535);
+      if (index % 16 == 0) credit(17);
+      idle(3);
+    end
+
+    latency_trials(30, 16, latency);
+    $display("INFO gradient latency %0d", latency);
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // RESETS OF ONE DOMAIN IN MID-TRAFFIC
+  task automatic run_resets();
+    startup(48'h0000_7000_0000 + 48'(random32() % 5000));
+    config_settle();
+    traffic_burst(400, 6);
+
+    // Short core reset, with accesses in the first cycle after it and after init
+    for (int round = 0; round < 2; round++) begin
+      core_assert();
+      for (int index = 0; index < 5; index++) begin
+        for (int lane = 0; lane < 4; lane++) spread_tap(lane);
+        credit(random_below(64));
+        tick();
+      end
+      core_release();
+      for (int lane = 0; lane < 4; lane++) spread_tap(lane);
+      if (round == 0) random_word_beat();
+      else void'(stage_config(0, 0, ADDR_ID, '0));
+      credit(random_below(64));
+      tick();
+      while (phase != PH_RUN) tick();
+      for (int lane = 0; lane < 4; lane++) tap(lane, 5 + lane, 8 * lane + 6, 400 + 10 * lane);
+      if (round == 0) void'(stage_config(0, 0, ADDR_TAP_DROPS, '0));
+      else random_word_beat();
+      credit(random_below(64));
+      tick();
+      idle(5);
+      for (int lane = 0; lane < 4; lane++) tap(lane, 5 + lane, 8 * lane + 6, 1400 - 10 * lane);
+      tick();
+      traffic_burst(300, 6);
+    end
+
+    // Core reset with scan_mode high, which bypasses the reset synchronizers
+    scan_mode = 1'b1;
+    sync_delay = 0;
+    traffic_burst(10, 6);
+    core_assert();
+    traffic_burst(6, 6);
+    core_release();
+    for (int lane = 0; lane < 4; lane++) spread_tap(lane);
+    random_word_beat();
+    tick();
+    while (phase != PH_RUN) traffic_burst(1, 0);
+    traffic_burst(20, 6);
+    scan_mode = 1'b0;
+    sync_delay = 2;
+    traffic_burst(300, 6);
+
+    // ToD reset alone, with the time of day moved while it lasts
+    for (int round = 0; round < 3; round++) begin
+      longint offset_before;
+      longint offset_after;
+      traffic_burst(100, 6);
+      offset_before = local_now - longint'(tod_now);
+      tod_rst_n = 1'b0;
+      for (int index = 0; index < 60 + 40 * round; index++) begin
+        if (index == 10) begin
+          tod_jump_ns = (round == 2) ? -20 : 1500 + 1000 * round;
+          time_grace_until = cycle + 400;
+        end
+        traffic_burst(1, 6);
+      end
+      tod_rst_n = 1'b1;
+      time_grace_until = cycle + 200;
+      for (int lane = 0; lane < 4; lane++) spread_tap(lane);
+      void'(stage_config(0, 0, ADDR_EPOCH_SHIFT, '0));
+      credit(random_below(64));
+      tick();
+      traffic_burst(1200, 6);
+
+      // Behind the target, local time slews back by skipping advances
+      offset_after = local_now - longint'(tod_now);
+      $display("INFO ToD reset %0d: local time %0d ns from time of day before, %0d ns after", round, offset_before,
+               offset_after);
+      if (offset_after - offset_before > 4 || offset_after - offset_before < -4)
+        fail($sformatf("local time did not return to time of day after the ToD reset (%0d ns, was %0d ns)",
+                       offset_after, offset_before));
+    end
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // MAIN
+
+  initial begin
+    core_rst_n      = 1'b0;
+    tod_rst_n       = 1'b0;
+    tod_time       <= '0;
+    tod_jump_ns     = 0;
+    fab_hdr_valid   = '0;
+    fab_hdr_data    = '0;
+    fab_cin_valid   = 1'b0;
+    fab_cin_data    = '0;
+    qm_credit_valid = 1'b0;
+    qm_credit_data  = '0;
+    scan_en         = 1'b0;
+    scan_mode       = 1'b0;
+    scan_in         = '0;
+
+    device_count         = 64;
+    group_count          = 32;
+    slice_count          = 4;
+    top_register_count   = TOP_REGISTERS;
+    slice_register_count = SLICE_REGISTERS;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("trace_word=%d", trace_word)) trace_word = -1;
+    seed       = plusarg_seed();
+    quarter_ns = plusarg_period() / 4.0;
+    rng_state  = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
+    if (rng_state == 0) rng_state = 1;
+
+    cycle = 0;
+    errors = 0;
+    cycle_limit = 6000;
+    phase = PH_RESET;
+    sync_delay = 2;
+    assert_cycle = 1;
+    release_cycle = 0;
+    run_cycle = 0;
+    init_cycles_seen = 0;
+    beat_staged = 0;
+    for (int lane = 0; lane < 4; lane++) lane_tap[lane].valid = 0;
+    credits_accepted = 0;
+    responses_checked = 0;
+    requests_dropped = 0;
+    scale_latency = -1;
+    scale_updates = 0;
+    word_beats_dropped = 0;
+    sweep_exact = 0;
+    sweep_empty = 0;
+    deadline_check = 0;
+    idle_slots = 0;
+    longest_wait = 0;
+    for (int index = 0; index < 4096; index++) idle_count_ring[index] = 0;
+    for (int index = 0; index < 4; index++) begin
+      taps_accepted[index] = 0;
+      kind_count[index] = 0;
+      bank_position[index] = 0;
+    end
+    taps_range_dropped = 0;
+    taps_time_dropped = 0;
+    stale_predicted = 0;
+    nonzero_gradients = 0;
+    stamp_seen = 0;
+    stamp_previous = 0;
+    time_grace_until = 0;
+    stamp_valid_delay = -1;
+    stamp_jumps = 0;
+    stamp_holds = 0;
+    stamp_late_reported = 0;
+    special_percent = 0;
+    for (int source = 0; source < device_count; source++) begin
+      sender_word[source] = '0;
+      for (int group = 0; group < group_count; group++) begin
+        base_delay[source][group] = 0;
+        drift[source][group] = 0;
+      end
+    end
+
+    model = new();
+    clear_tracking();
+    model_self_check();
+
+    // Watchdog at about one and a half times the cycles of a passing run
+    if (test_name inside {"workload", "core_reset", "resets", "banks"}) cycle_limit = 10000;
+    else if (test_name == "stale") cycle_limit = 13000;
+    else if (test_name == "init_read") cycle_limit = 16000;
+    else cycle_limit = 6000;
+
+    case (test_name)
+      "workload":      run_workload();
+      "banks":         run_banks();
+      "scale":         run_scale();
+      "stale":         run_stale();
+      "pointer":       run_pointer();
+      "registers":     run_registers();
+      "core_reset":    run_core_reset();
+      "init_read":     run_init_read();
+      "config_credit": run_config_credit();
+      "pairs":         run_pairs();
+      "resets":        run_resets();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("INFO %s: %0d cycles, taps accepted %0d %0d %0d %0d, range drops %0d, time drops %0d, stale %0d",
+             test_name, cycle, taps_accepted[0], taps_accepted[1], taps_accepted[2], taps_accepted[3],
+             taps_range_dropped, taps_time_dropped, stale_predicted);
+    $display("INFO beats out: kind0 %0d kind1 %0d kind2 %0d kind3 %0d, responses %0d, scale updates %0d (latency %0d)",
+             kind_count[0], kind_count[1], kind_count[2], kind_count[3], responses_checked, scale_updates,
+             scale_latency);
+    $display("INFO non-zero gradients %0d, init %0d cycles, local time valid after %0d, stamp jumps %0d",
+             nonzero_gradients, init_cycles_seen, stamp_valid_delay, stamp_jumps);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d mismatches", test_name, errors);
+    $finish;
+  end
+
+  // Time watchdog, in case the clocks stop
+  initial begin
+    #(100us);
+    $display("BENCH FAIL %s watchdog at %0t", test_name, $time);
+    $finish;
+  end
+
+endmodule
