@@ -165,10 +165,7 @@ module cge_outgoing (
     for (genvar k = 0; k < 4; k++) begin : g_credit_buffer
         logic [63:0] byte_mask;
 
-        always_comb begin
-            byte_mask = '0;
-            byte_mask[grd_group_q[k]*8 +: 8] = 8'hFF;
-        end
+        assign byte_mask = 64'hFF << {grd_group_q[k], 3'b000};
 
         cge_regfile #(
             .BYPASS(1'b1)

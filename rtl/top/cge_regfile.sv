@@ -27,24 +27,32 @@ module cge_regfile #(
     );
 
     // The macro does not define read data on a same-address collision, so the
-    // written bits are taken from a registered copy of the write port. This
-    // variant also returns zero in a cycle that follows no read, which costs
-    // nothing in the select and spares the user a gate per bit.
+    // written bits are taken from a registered copy of the write port. The
+    // address compare runs in the data cycle, beside the macro's own access
+    // time, to keep it off the slot decision. A cycle that follows no read
+    // returns zero.
     if (BYPASS) begin : g_bypass
+        logic        read_enable_q;
+        logic [5:0]  read_address_q;
+        logic        write_enable_q;
+        logic [5:0]  write_address_q;
+        logic [63:0] write_mask_q;
+        logic [63:0] write_data_q;
         logic        collision;
-        logic [63:0] macro_select_q;
-        logic [63:0] bypass_select_q;
-        logic [63:0] bypass_data_q;
-
-        assign collision = read_enable && write_enable && read_address == write_address;
+        logic [63:0] bypass_select;
 
         always_ff @(posedge clk) begin
-            macro_select_q  <= {64{read_enable}} & ~({64{collision}} & write_mask);
-            bypass_select_q <= {64{collision}} & write_mask;
-            bypass_data_q   <= write_data;
+            read_enable_q   <= read_enable;
+            read_address_q  <= read_address;
+            write_enable_q  <= write_enable;
+            write_address_q <= write_address;
+            write_mask_q    <= write_mask;
+            write_data_q    <= write_data;
         end
 
-        assign read_data = (macro_data & macro_select_q) | (bypass_data_q & bypass_select_q);
+        assign collision     = read_enable_q && write_enable_q && read_address_q == write_address_q;
+        assign bypass_select = {64{collision}} & write_mask_q;
+        assign read_data     = {64{read_enable_q}} & ((macro_data & ~bypass_select) | (write_data_q & bypass_select));
     end else begin : g_direct
         assign read_data = macro_data;
     end
