@@ -2,6 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD     ?= build/flow
 OPENROAD  ?= openroad
+KLAYOUT   ?= klayout
+SIGNOFF   ?= signoff
 
 export FLOW_HOME NUM_CORES
 export TMPDIR = /tmp
@@ -17,38 +19,46 @@ TOP_RTL   ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.s
 # DFFHQx4 has no scan twin, which leaves DFFHQNx* for the swap to SDFHx*.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Until flow/sdc/ holds the real constraints, a clock-only file under build/ stands in.
-sdc_of = $(if $(wildcard flow/sdc/$(1).sdc),flow/sdc/$(1).sdc,$(BUILD)/$(1)/clocks.sdc)
-
 SLICE_DIR := $(BUILD)/cge_slice
 TOP_DIR   := $(BUILD)/cge_top
-SLICE_SDC := $(call sdc_of,cge_slice)
-TOP_SDC   := $(call sdc_of,cge_top)
+SLICE_SDC := flow/sdc/cge_slice.sdc
+TOP_SDC   := flow/sdc/cge_top.sdc
+CI_DIR    := $(dir $(BUILD))ci
 
 .PHONY: all slice top synth-slice synth-top place-slice place-top timing-slice timing-top \
-        abstract-slice ci-slice check-floorplan check-floorplan-negative clean-slice clean-top
+        abstract-slice images ci-slice ci-flow check-floorplan check-floorplan-negative \
+        check-global-place-negative clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: slice top
 slice: place-slice timing-slice abstract-slice
 top: place-top timing-top
 
-# CLOCK-ONLY CONSTRAINTS
-$(SLICE_DIR)/clocks.sdc:
-	mkdir -p $(@D)
-	printf '%s\n' \
-	  'create_clock -name core_clk -period 888.8 [get_ports core_clk]' \
-	  'set_clock_uncertainty -setup 25 [all_clocks]' \
-	  'set_clock_uncertainty -hold 8 [all_clocks]' > $@
+# CONTENT STAMPS
+# Rules depend on stamps rather than on sources, so that a fresh checkout with
+# new file dates reruns nothing. A stamp holds a hash of its inputs and
+# settings, and is rewritten only when that hash changes.
+stamp = mkdir -p $(@D) && { sha256sum $(1) && printf '%s\n' '$(2)'; } | sha256sum > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_DIR)/clocks.sdc:
-	mkdir -p $(@D)
-	printf '%s\n' \
-	  'create_clock -name core_clk -period 888.8 [get_ports core_clk]' \
-	  'create_clock -name tod_clk -period 4000 [get_ports tod_clk]' \
-	  'set_clock_groups -asynchronous -group core_clk -group tod_clk' \
-	  'set_clock_uncertainty -setup 25 [all_clocks]' \
-	  'set_clock_uncertainty -hold 8 [all_clocks]' > $@
+scripts_floorplan    = open.tcl floorplan_$(1).tcl pins_$(1).tcl synth_summary.tcl
+scripts_pdn          = open.tcl pdn_$(1).tcl
+scripts_taps         = open.tcl taps.tcl
+scripts_scan_swap    = open.tcl scan_swap.tcl
+scripts_global_place = open.tcl global_place.tcl pins_$(1).tcl
+scripts_scan_stitch  = open.tcl scan_stitch.tcl
+scripts_spares       = open.tcl spares.tcl
+scripts_repair       = open.tcl repair.tcl
+scripts_placed       = open.tcl detail_place.tcl
+scripts_timing       = open.tcl timing.tcl
+scripts_abstract     = open.tcl abstract.tcl
+scripts_image        = placed_def.tcl placed_image.py
+
+# $(1) level directory, $(2) level, $(3) SDC, $(4) stage
+define stamp_rule
+$(1)/stamps/$(4): FORCE
+	@$$(call stamp,$(addprefix flow/scripts/,$(call scripts_$(4),$(2))) $(3),threads $(NUM_CORES))
+endef
 
 # SYNTHESIS
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -66,13 +76,19 @@ orfs_reports = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 synth-slice: $(SLICE_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
 
-$(SLICE_DIR)/synth.v: $(SLICE_RTL) flow/cge_slice/config.mk $(SLICE_SDC)
+$(SLICE_DIR)/stamps/synth: FORCE
+	@$(call stamp,$(SLICE_RTL) flow/cge_slice/config.mk $(SLICE_SDC),$(DONT_USE) $(FLOW_HOME))
+
+$(TOP_DIR)/stamps/synth: FORCE
+	@$(call stamp,$(TOP_RTL) flow/cge_top/config.mk $(TOP_SDC),$(DONT_USE) $(FLOW_HOME))
+
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/stamps/synth
 	rm -rf $(BUILD)/cge_slice/orfs
 	$(call orfs,cge_slice,$(SLICE_RTL),$(SLICE_SDC)) $(abspath $(call orfs_results,cge_slice))/1_2_yosys.v
 	cp $(call orfs_results,cge_slice)/1_2_yosys.v $@
 	cp $(call orfs_reports,cge_slice)/synth_stat.txt $(SLICE_DIR)/synth_stat.txt
 
-$(TOP_DIR)/synth.v: $(TOP_RTL) flow/cge_top/config.mk $(TOP_SDC)
+$(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 	rm -rf $(BUILD)/cge_top/orfs
 	$(call orfs,cge_top,$(TOP_RTL),$(TOP_SDC)) $(abspath $(call orfs_results,cge_top))/1_2_yosys.v
 	# OpenROAD's Verilog reader takes no parameter list on the black-box slices
@@ -91,34 +107,36 @@ run_stage = mkdir -p $(@D)/logs && \
   $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(5) 2>&1 \
   | tee $(@D)/logs/$(or $(7),$(basename $(@F))).log
 
+# $(1) level directory, $(2) design, $(3) level, $(4) SDC, $(5) slice views for the top
 define level_rules
-$(1)/floorplan.odb: $(1)/synth.v flow/scripts/floorplan_$(3).tcl flow/scripts/pins_$(3).tcl \
-                   flow/scripts/synth_summary.tcl flow/scripts/open.tcl $(4) $(5)
+$(foreach s,$(STAGES) timing,$(eval $(call stamp_rule,$(1),$(3),$(4),$(s))))
+
+$(1)/floorplan.odb: $(1)/synth.v $(1)/stamps/floorplan $(5)
 	$$(call run_stage,$(2),$(3),,$(4),flow/scripts/floorplan_$(3).tcl)
-$(1)/pdn.odb: $(1)/floorplan.odb flow/scripts/pdn_$(3).tcl
+$(1)/pdn.odb: $(1)/floorplan.odb $(1)/stamps/pdn
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/pdn_$(3).tcl)
-$(1)/taps.odb: $(1)/pdn.odb flow/scripts/taps.tcl
+$(1)/taps.odb: $(1)/pdn.odb $(1)/stamps/taps
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/taps.tcl)
-$(1)/scan_swap.odb: $(1)/taps.odb flow/scripts/scan_swap.tcl
+$(1)/scan_swap.odb: $(1)/taps.odb $(1)/stamps/scan_swap
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/scan_swap.tcl)
-$(1)/global_place.odb: $(1)/scan_swap.odb flow/scripts/global_place.tcl flow/scripts/pins_$(3).tcl
+$(1)/global_place.odb: $(1)/scan_swap.odb $(1)/stamps/global_place
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/global_place.tcl)
-$(1)/scan_stitch.odb: $(1)/global_place.odb flow/scripts/scan_stitch.tcl
+$(1)/scan_stitch.odb: $(1)/global_place.odb $(1)/stamps/scan_stitch
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/scan_stitch.tcl)
-$(1)/spares.odb: $(1)/scan_stitch.odb flow/scripts/spares.tcl
+$(1)/spares.odb: $(1)/scan_stitch.odb $(1)/stamps/spares
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/spares.tcl)
-$(1)/repair.odb: $(1)/spares.odb flow/scripts/repair.tcl
+$(1)/repair.odb: $(1)/spares.odb $(1)/stamps/repair
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/repair.tcl)
-$(1)/placed.odb: $(1)/repair.odb flow/scripts/detail_place.tcl
+$(1)/placed.odb: $(1)/repair.odb $(1)/stamps/placed
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/detail_place.tcl)
-$(1)/timing.done: $(1)/placed.odb flow/scripts/timing.tcl $(4)
+$(1)/timing.done: $(1)/placed.odb $(1)/stamps/timing
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/timing.tcl,MODE=func,timing_func)
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/timing.tcl,MODE=shift,timing_shift)
 	touch $$@
 endef
 
 $(eval $(call level_rules,$(SLICE_DIR),cge_slice,slice,$(SLICE_SDC)))
-$(eval $(call level_rules,$(TOP_DIR),cge_top,top,$(TOP_SDC),$(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice.lib))
+$(eval $(call level_rules,$(TOP_DIR),cge_top,top,$(TOP_SDC),$(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice_slow.lib))
 
 $(foreach s,$(STAGES),$(eval $(s)-slice: $(SLICE_DIR)/$(s).odb))
 $(foreach s,$(STAGES),$(eval $(s)-top: $(TOP_DIR)/$(s).odb))
@@ -129,20 +147,44 @@ place-top: $(TOP_DIR)/placed.odb
 timing-slice: $(SLICE_DIR)/timing.done
 timing-top: $(TOP_DIR)/timing.done
 
-# SLICE ABSTRACT
-abstract-slice: $(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice.lib
+# SLICE VIEWS
+# One session for each corner, so that each view holds only its own corner's delays
+SLICE_VIEWS = $(SLICE_DIR)/cge_slice.lef $(foreach c,slow typical fast,$(SLICE_DIR)/cge_slice_$(c).lib)
 
-$(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice.lib &: $(SLICE_DIR)/placed.odb flow/scripts/abstract.tcl $(SLICE_SDC)
-	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl)
+abstract-slice: $(SLICE_VIEWS)
+
+$(eval $(call stamp_rule,$(SLICE_DIR),slice,$(SLICE_SDC),abstract))
+
+$(SLICE_VIEWS) &: $(SLICE_DIR)/placed.odb $(SLICE_DIR)/stamps/abstract
+	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=slow,abstract_slow)
+	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=typical,abstract_typical)
+	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=fast,abstract_fast)
+
+# PICTURES
+images: runs/top_placed.png runs/slice_placed.png
+
+$(eval $(call stamp_rule,$(SLICE_DIR),slice,,image))
+$(eval $(call stamp_rule,$(TOP_DIR),top,,image))
+
+image_width_top   = 1200
+image_width_slice = 800
+
+runs/%_placed.png: $(BUILD)/cge_%/placed.odb $(BUILD)/cge_%/stamps/image $(SLICE_DIR)/cge_slice.lef
+	mkdir -p $(BUILD)/cge_$*/images
+	PLACED_DB=$< DEF_FILE=$(BUILD)/cge_$*/images/placed.def \
+	  $(OPENROAD) -exit -no_init flow/scripts/placed_def.tcl
+	DEF_FILE=$(BUILD)/cge_$*/images/placed.def SLICE_LEF=$(SLICE_DIR)/cge_slice.lef \
+	  IMAGE=$@ IMAGE_WIDTH=$(image_width_$*) $(KLAYOUT) -b -r flow/scripts/placed_image.py
 
 # CHECKS
-# CI runs the slice through global placement, then holds it to its constraints,
-# macro placement and supply connections.
-ci-slice: $(SLICE_DIR)/global_place.odb
+# The slice is held to its constraints, macro placement and supply connections
+# once globally placed and stitched.
+check_global_place = DESIGN=cge_slice LEVEL=slice STAGE_IN=$(1) SDC_FILE=$(2) BUILD_DIR=$(SLICE_DIR) \
+  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/check_global_place.tcl
+
+ci-slice: $(SLICE_DIR)/scan_stitch.odb
 	mkdir -p $(SLICE_DIR)/logs
-	DESIGN=cge_slice LEVEL=slice STAGE_IN=$< SDC_FILE=$(SLICE_SDC) BUILD_DIR=$(SLICE_DIR) \
-	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/check_global_place.tcl \
-	  2>&1 | tee $(SLICE_DIR)/logs/check_global_place.log
+	$(call check_global_place,$<,$(SLICE_SDC)) 2>&1 | tee $(SLICE_DIR)/logs/check_global_place.log
 
 check-floorplan: $(SLICE_DIR)/placed.odb $(TOP_DIR)/placed.odb
 	CHECK_DB=$(SLICE_DIR)/placed.odb CHECK_LEVEL=slice $(OPENROAD) -exit -no_init tests/check_floorplan.tcl
@@ -158,6 +200,41 @@ check-floorplan-negative: $(SLICE_DIR)/placed.odb
 	  $(OPENROAD) -exit -no_init tests/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a flipped bank"; exit 1; \
 	else echo "check_floorplan rejected the flipped bank, as it should"; fi
+
+# The global-placement check must fail on each fault that CI relies on it to catch.
+FAULT_DIR = $(BUILD)/check_global_place
+check-global-place-negative: $(SLICE_DIR)/scan_stitch.odb
+	mkdir -p $(FAULT_DIR)
+	sed '/set_output_delay/d' $(SLICE_SDC) > $(FAULT_DIR)/unconstrained.sdc
+	{ cat $(SLICE_SDC); echo 'set_false_path -to [get_pins no_such_register/D]'; } > $(FAULT_DIR)/unmatched.sdc
+	CHECK_DB=$< FAULT_DIR=$(FAULT_DIR) $(OPENROAD) -exit -no_init tests/check_floorplan_faults.tcl
+	for fault in unconstrained.sdc unmatched.sdc macro_outside.odb macro_unfixed.odb supply_open.odb; do \
+	  case $$fault in \
+	    *.sdc) db=$<; sdc=$(FAULT_DIR)/$$fault ;; \
+	    *) db=$(FAULT_DIR)/$$fault; sdc=$(SLICE_SDC) ;; \
+	  esac; \
+	  if $(call check_global_place,$$db,$$sdc) > $(FAULT_DIR)/$$fault.log 2>&1; then \
+	    echo "check_global_place passed $$fault"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(FAULT_DIR)/$$fault.log | head -3; \
+	  echo "check_global_place rejected $$fault, as it should"; \
+	done
+
+# CI
+# The slice through scan stitch with its checks, the top's netlist, and
+# sign-off's early checks on both levels. An early run passes only if it
+# ends PARTIAL and no check failed.
+early = $(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(CI_DIR)/early_$(3) 2>&1 \
+  | tee $(CI_DIR)/early_$(3).log && \
+  tail -n 1 $(CI_DIR)/early_$(3).log | grep -q '^SIGNOFF PARTIAL' && \
+  ! grep -q '^FAIL' $(CI_DIR)/early_$(3).log
+
+ci-flow: ci-slice $(TOP_DIR)/synth.v
+	mkdir -p $(CI_DIR)
+	$(call early,cge_slice,$(SLICE_DIR)/scan_stitch.odb,slice)
+	$(call early,cge_top,$(TOP_DIR)/synth.v,top)
+	CHECK_DB=$(SLICE_DIR)/scan_stitch.odb CHECK_LEVEL=slice CHECK_STAGE=global \
+	  $(OPENROAD) -exit -no_init tests/check_floorplan.tcl
 
 clean-slice:
 	rm -rf $(SLICE_DIR)

@@ -1,4 +1,13 @@
 set level $::env(CHECK_LEVEL)
+
+# Global placement leaves cells off the rows and within reach of the halos
+# until legalization, so a database from before it has only its macros
+# held to their keep-outs.
+set legalized 1
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
+  set legalized 0
+}
+
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -84,12 +93,14 @@ foreach macro $macros {
     [expr {[$box xMin] - $expected}] [expr {[$box yMin] - $expected}] \
     [expr {[$box xMax] + $expected}] [expr {[$box yMax] + $expected}]]
 }
-foreach cell $cells {
-  set box [$cell getBBox]
-  foreach keepout $keepouts {
-    lassign $keepout macro x0 y0 x1 y1
-    if {[overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $x0 $y0 $x1 $y1]} {
-      fail "cell [$cell getName] lies in the halo of [$macro getName]"
+if {$legalized} {
+  foreach cell $cells {
+    set box [$cell getBBox]
+    foreach keepout $keepouts {
+      lassign $keepout macro x0 y0 x1 y1
+      if {[overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $x0 $y0 $x1 $y1]} {
+        fail "cell [$cell getName] lies in the halo of [$macro getName]"
+      }
     }
   }
 }

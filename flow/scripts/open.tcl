@@ -8,13 +8,18 @@ foreach vt {L R SL} {
   lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# SS (WC) views only
+# One corner's views, the slow one (SS, the WC libraries) unless CORNER names another
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set process [dict get {slow SS typical TT fast FF} $corner]
 set lib_files {}
 foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend lib_files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend lib_files $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib.gz
   }
-  lappend lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  lappend lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
 
 if {$level eq "slice"} {
@@ -28,7 +33,7 @@ foreach master $sram_masters {
 }
 if {$level eq "top"} {
   lappend lef_files $::env(SLICE_DIR)/cge_slice.lef
-  lappend lib_files $::env(SLICE_DIR)/cge_slice.lib
+  lappend lib_files $::env(SLICE_DIR)/cge_slice_$corner.lib
 }
 
 set_thread_count $::env(NUM_CORES)

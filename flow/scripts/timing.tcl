@@ -90,6 +90,19 @@ dict for {name box} $regions {
   set rows [expr {[row_area_in {*}$box] / ($dbu * $dbu)}]
   puts $utilization [format "%-14s %10.1f %10.1f %5.1f%%" $name $cells $rows [expr {100.0 * $cells / $rows}]]
 }
+
+# SLVT SHARE
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+}
+puts $utilization [format "\nSLVT cells %d of %d, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 close $utilization
 
 puts [exec cat $reports/timing_$mode.rpt]
