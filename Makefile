@@ -24,10 +24,12 @@ TOP_DIR   := $(BUILD)/cge_top
 SLICE_SDC := flow/sdc/cge_slice.sdc
 TOP_SDC   := flow/sdc/cge_top.sdc
 CI_DIR    := $(dir $(BUILD))ci
+comma     := ,
 
 .PHONY: all slice top synth-slice synth-top place-slice place-top timing-slice timing-top \
         abstract-slice images ci-slice ci-flow check-floorplan check-floorplan-negative \
-        check-global-place-negative clean-slice clean-top FORCE
+        check-global-place-negative ci-function check-a1-nets check-a1-nets-negative ci \
+        clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: slice top
@@ -235,6 +237,29 @@ ci-flow: ci-slice $(TOP_DIR)/synth.v
 	$(call early,cge_top,$(TOP_DIR)/synth.v,top)
 	CHECK_DB=$(SLICE_DIR)/scan_stitch.odb CHECK_LEVEL=slice CHECK_STAGE=global \
 	  $(OPENROAD) -exit -no_init tests/check_floorplan.tcl
+
+# FUNCTION CHECKS
+# The top's bench holds all of the RTL, so its mutants are drawn over both
+# levels. The slice's own configuration is checked for its design entry.
+function = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(CI_DIR)/$(3) 2>&1 \
+  | tee $(CI_DIR)/$(3).log && \
+  tail -n 1 $(CI_DIR)/$(3).log | grep -q '^SIGNOFF PARTIAL'
+
+ci-function:
+	mkdir -p $(CI_DIR)
+	$(call function,cge_slice,lock$(comma)design,slice_design)
+	$(call function,cge_top,lock$(comma)design$(comma)bench$(comma)mutants,top_function)
+
+# A1 NETS
+check-a1-nets: $(SLICE_DIR)/synth.v $(TOP_DIR)/synth.v
+	tests/check_a1_nets.sh $^
+
+check-a1-nets-negative: $(SLICE_DIR)/synth.v $(TOP_DIR)/synth.v
+	mkdir -p $(CI_DIR)
+	grep -v grd_stale_q $(SLICE_DIR)/synth.v > $(CI_DIR)/slice_without_stale.v
+	! tests/check_a1_nets.sh $(CI_DIR)/slice_without_stale.v $(TOP_DIR)/synth.v
+
+ci: ci-function ci-flow check-a1-nets
 
 clean-slice:
 	rm -rf $(SLICE_DIR)
