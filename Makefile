@@ -202,6 +202,12 @@ check-floorplan-negative: $(SLICE_DIR)/placed.odb
 	  $(OPENROAD) -exit -no_init tests/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a flipped bank"; exit 1; \
 	else echo "check_floorplan rejected the flipped bank, as it should"; fi
+	CHECK_DB=$< FAULT_DB=$(BUILD)/check_floorplan/placed.odb \
+	  $(OPENROAD) -exit -no_init tests/check_floorplan_spare.tcl
+	if CHECK_DB=$(BUILD)/check_floorplan/placed.odb CHECK_LEVEL=slice \
+	  $(OPENROAD) -exit -no_init tests/check_floorplan.tcl; then \
+	  echo "check_floorplan passed an open spare clock"; exit 1; \
+	else echo "check_floorplan rejected the open spare clock, as it should"; fi
 
 # The global-placement check must fail on each fault that CI relies on it to catch.
 FAULT_DIR = $(BUILD)/check_global_place

@@ -414,6 +414,78 @@ foreach cell $cells {
   }
 }
 
+# SPARES
+# Groups of at least 3% of the instances, every row point within 20 um of a
+# group, inputs tied, and each spare flop's clock held by its group's TIELO.
+# Spares go in after global placement, so a database from before has none.
+if {$legalized} {
+  set groups {}
+  foreach cell $cells {
+    if {[regexp {^(spare_g[0-9]+)_} [$cell getName] -> group]} {
+      dict lappend groups $group $cell
+    }
+  }
+  set spare_count [llength [concat {*}[dict values $groups]]]
+  if {$spare_count < 0.03 * [llength $cells]} {
+    fail [format "spares are %d of %d instances, under 3%%" $spare_count [llength $cells]]
+  }
+
+  dict for {group members} $groups {
+    foreach spare $members {
+      foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+          fail "spare [$spare getName] has its [[$iterm getMTerm] getName] input open"
+        }
+      }
+      if {![string match SDFH* [[$spare getMaster] getName]]} {
+        continue
+      }
+      set clock_net [[$spare findITerm CLK] getNet]
+      set held 0
+      if {$clock_net ne "NULL"} {
+        foreach driver [$clock_net getITerms] {
+          if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]
+              && [string match ${group}_* [[$driver getInst] getName]]} {
+            set held 1
+          }
+        }
+      }
+      if {!$held} {
+        fail "spare flop [$spare getName] has a clock pin that its group's TIELO does not hold"
+      }
+    }
+  }
+
+  set centres {}
+  dict for {group members} $groups {
+    set box [[lindex $members 0] getBBox]
+    lappend centres [list [$box xMin] [$box yMin]]
+  }
+  set reach [expr {20.0 * $dbu}]
+  set step [expr {2 * $dbu}]
+  set far 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+      set near 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        if {hypot($x - $cx, $y - $cy) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        incr far
+        if {$far <= 5} {
+          fail "row point ([um $x], [um $y]) lies more than 20 um from every spare group"
+        }
+      }
+    }
+  }
+}
+
 # VERDICT
 # At most five messages of each kind
 set shown {}
