@@ -420,7 +420,28 @@ slice 2, slice 3, with channels of at most 10 um between them.
   channels.
 
 The die outline follows from the measured areas and is fixed at RTL freeze.
-``runs/`` records the sizes of each placed run.
+The sizes of run ``place-02`` (``runs/place-02.rst``) are derived so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Derivation
+     - Size
+   * - slice core
+     - 3,218.5 um2 of cells at 54% is 5,960 um2 of rows, plus 1,767 um2 for
+       the four banks (16.72 x 21.6 um) and their 2 um halos
+     - 88.02 x 88.02 um (die 90.18 um square)
+   * - centre
+     - 2,073.4 um2 of cells at 55%, plus room for the port buffers, over the
+       core height of 90.45 um
+     - 69.93 um wide
+   * - west strip, channels
+     - ToD capture and handshake, repeaters
+     - 9.18 um, 8.1 um
+   * - die
+     - strip, four slices with halos and channels, centre
+     - 460.35 x 92.61 um (4.97:1)
 
 Clock and power
 ---------------
@@ -449,6 +470,10 @@ straight into a register. The forwarded filter step is a 2:1 select, a
 carry-save row and one 20-bit prefix adder, near 550 ps. An 8x8 multiply is
 about 800 ps at SS, so every multiply has two stages. Ports get 310 ps (south)
 and 445 ps (north), so every port has a register within a few microns. The
+slice's ports get 500 ps each way: the top's register clock to output (about
+80 ps derated) and up to 110 um of wire with three repeaters (about 170 ps)
+leave the top about 250 ps for placement and skew between the levels, and the
+slice keeps 363.8 ps for its port buffer and register. The
 ToD input has 2.2 ns of its 4 ns. Long top wires get their own cycle. Crossings
 of ``tod_clk`` and ``core_clk`` are bounded by one core period with
 ``set_max_delay -ignore_clock_latency`` and have no hold check.
