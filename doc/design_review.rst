@@ -6,9 +6,9 @@ requirements and working concrete cases through it. Every finding below was
 accepted, and the plan in ``plan.rst`` carries its fix. A second reading of the
 plan later raised the cases S1 to S6. No requirement was eased for any of them.
 
-Each row names the bench run (``+test=NAME`` of ``tb/cge_tb.sv``) or the flow
-run that covers it. Bench runs are listed in ``README.rst``, flow runs in
-``runs/``.
+Each row names the bench run (``+test=NAME`` of ``tb/cge_tb.sv``), the check
+or the flow run that covers it. Bench runs are listed in ``README.rst``, flow
+runs in ``runs/``.
 
 First review
 ------------
@@ -30,8 +30,8 @@ First review
        cycle with 20% dropped.
      - One queue per bank. Dispatch takes the oldest head whose bank is free,
        and pairs keep their order because a pair never changes bank.
-     - ``throughput`` (that pattern and a balanced random one, rate and
-       ``QUEUE_DROPS``), ``workload`` (``spread_rate``)
+     - ``banks`` (that pattern and a balanced random one on every slice, rate
+       and ``QUEUE_DROPS``), ``workload`` (``spread_rate``)
    * - R2
      - high
      - A word is sent whole and no byte is ever cleared. A stale +40 for one
@@ -55,14 +55,14 @@ First review
        other cycle and words 40 and 50 re-pended, word 10 is never sent.
      - Only idle-slot sends move the pointer, so every pending word leaves
        within 64 idle slots.
-     - ``streams`` (that sequence)
+     - ``pointer`` (that sequence)
    * - R5
      - medium
      - Requests and responses were both kind 3, so two engines could answer
        each other's answers for ever.
      - Beat bit 320 marks a response. An engine never executes one, and drops
        and counts it.
-     - ``config`` (a response beat in, no register change,
+     - ``registers`` (a response beat in, no register change,
        ``RESPONSE_DROPS`` rises)
    * - R6
      - high
@@ -72,30 +72,33 @@ First review
      - The sample in flight at reset is discarded. ``fab_stamp_valid`` is low
        until local time is loaded. Delay is a signed difference modulo 2^32
        with a range check, and the divisor is at least 1.
-     - ``resets`` (long core reset in mid-traffic, tap in the first cycle
-       after it), ``range`` (stamps across the wrap and out of range)
+     - ``core_reset`` (long core reset in mid-traffic, accesses in the first
+       cycle after it and after init, stamps across the wrap, delays out of
+       range)
    * - R7
      - high
      - Configuration registers behind clock gates enabled by their write
        strobes never see a clock during reset.
      - The clock-gate wrapper opens the gate while the synchronized reset is
        asserted.
-     - ``config`` (every register read in the first cycle after init), the
-       four-state Icarus run of the first full pass
+     - ``init_read`` (a register read in the first cycle after init, over
+       30 resets), the four-state Icarus run of the first full pass
    * - R8
      - high
      - A1 could not be built from A0: the epoch lag was known only in the pipe
        and the top had no own-device register.
      - A0 carries a stale flag to the gradient register and counts it, and has
        a readable ``OWN_DEVICE`` that responses carry.
-     - first synthesis of each level (``runs/``), the A1 ECO later
+     - ``make check-a1-nets`` on each level's synthesized netlist (in CI),
+       the A1 ECO later
    * - R9
      - medium
      - With the queue manager saturating the outgoing stream and reads every
        four cycles, responses are lost.
      - ``qm_credit_ready`` drops for one cycle when a response has waited two
        cycles, and four requests can be outstanding.
-     - ``config`` (reads every four cycles against a credit in every cycle)
+     - ``config_credit`` (reads every four cycles against a credit in every
+       cycle)
    * - R10
      - high
      - An 8x8 multiply is about 800 ps at SS, over the cycle less
@@ -103,14 +106,15 @@ First review
      - Every multiply has two registered stages. The slice latency becomes 15
        cycles of 16.
      - placed timing of both levels at SS, worst lane and gradient paths
-       (``runs/``)
+       (``runs/place-02.rst``)
    * - R11
      - medium
      - The forwarded filter step as subtract then add is two 20-bit adders,
        about 900 ps with the default adders.
      - f' = f - (f >> k) + (x >> k) as one carry-save row and one prefix
        adder, about 550 ps.
-     - placed timing of the slice at SS, forwarded filter path (``runs/``)
+     - placed timing of the slice at SS, forwarded filter path
+       (``runs/place-02.rst``)
    * - R12
      - medium
      - The north half of the centre held the four scale buffers, all 32
@@ -118,7 +122,8 @@ First review
        spares and repair.
      - The centre is sized for 55% at synthesis, with lanes spread over both
        halves.
-     - utilization per region at placement (``runs/``)
+     - utilization per region at placement (``runs/place-02.rst``,
+       ``runs/place-03.rst``)
 
 Second review
 -------------
@@ -167,14 +172,16 @@ Second review
      - On an address match the written bits come from the registered write
        data. The register-file model returns inverted bits on such a
        collision, so only the bypass passes the bench.
-     - ``streams`` (collision arranged from the cycle relations)
+     - ``workload`` and ``pairs`` (bypass trials, the collision arranged from
+       the cycle relations)
    * - S5
      - medium
      - Spare flops with unconnected clock pins float in silicon, and no check
        sees the current.
      - The spare script ties each spare flop's clock pin to its group's TIELO.
        A1 moves only the chosen flop to a clock leaf.
-     - floorplan and scan check on the placed databases (``runs/``)
+     - ``make check-floorplan`` (spares section) and
+       ``make check-floorplan-negative``, which opens one spare clock
    * - S6
      - high
      - The scrub could rewrite a stale tag just before a queued sample of the
