@@ -121,7 +121,8 @@ First review
        lanes, the queue manager band and the hold buffers, about 75% before
        spares and repair.
      - The centre is sized for 55% at synthesis, with lanes spread over both
-       halves.
+       halves. Placement showed the south half at 62%, so the centre is now
+       sized for 53%.
      - utilization per region at placement (``runs/place-02.rst``,
        ``runs/place-03.rst``)
 

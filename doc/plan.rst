@@ -414,13 +414,14 @@ slice 2, slice 3, with channels of at most 10 um between them.
   registers and configuration along the north. Credit buffers toward the
   south, scale buffers toward the north, pins toward their logic. The scale
   lanes spread over both halves, so that neither half starts above about 60%.
-  The centre is sized for 55% at synthesis.
+  The centre is sized for 53% at synthesis, because the south half carries
+  more of the registers than the north.
 - Top signals run over the slices on M6 (east-west) and M7. Slices 0 and 3 are
   about 110 um from the centre, which one cycle covers with repeaters in the
   channels.
 
 The die outline follows from the measured areas and is fixed at RTL freeze.
-The sizes of run ``place-02`` (``runs/place-02.rst``) are derived so:
+The sizes of runs ``place-02`` and ``place-03`` are derived so:
 
 .. list-table::
    :header-rows: 1
@@ -433,15 +434,16 @@ The sizes of run ``place-02`` (``runs/place-02.rst``) are derived so:
        the four banks (16.72 x 21.6 um) and their 2 um halos
      - 88.02 x 88.02 um (die 90.18 um square)
    * - centre
-     - 2,073.4 um2 of cells at 55%, plus room for the port buffers, over the
-       core height of 90.45 um
-     - 69.93 um wide
+     - 2,073.4 um2 of cells at 53%, plus room for the port buffers, over the
+       core height of 90.45 um. At 55% the south half started at 62%
+       (``runs/place-03.rst``)
+     - 71.55 um wide
    * - west strip, channels
      - ToD capture and handshake, repeaters
      - 9.18 um, 8.1 um
    * - die
      - strip, four slices with halos and channels, centre
-     - 460.35 x 92.61 um (4.97:1)
+     - 461.97 x 92.61 um (4.99:1)
 
 Clock and power
 ---------------

@@ -55,5 +55,16 @@ Runs
      - not routed
      - 460.4 x 92.6 um
 
+   * - ``place-03``
+     - see ``git log``
+     - top
+     - detailed placement
+     - +15.9 ps
+     - 0
+     - +11.9 ps
+     - not routed
+     - not routed
+     - 462.0 x 92.6 um
+
 Timing is at SS with placement parasitics and ideal clocks, scan ports held
 as in sign-off. Hold with ideal clocks says little before the tree is built.

@@ -39,7 +39,7 @@ if {$level eq "slice"} {
   set top_layer M5
 } else {
   set halo_um 1.08
-  set sized_target 0.55
+  set sized_target 0.53
   set placed_limit 0.85
   set top_layer M7
 }

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-set target_utilization 0.55
+set target_utilization 0.53
 set west_width 8.1
 set channel 8.1
 set macro_halo 1.08
