@@ -170,7 +170,7 @@ package cge_model_pkg;
   endfunction
 
   // TAP OUTCOMES
-  typedef enum int {TAP_ACCEPTED, TAP_DROPPED, RANGE_DROPPED} tap_outcome_e;
+  typedef enum int {TAP_ACCEPTED, TAP_DROPPED, RANGE_DROPPED, QUEUE_DROPPED} tap_outcome_e;
 
   typedef struct {
     tap_outcome_e      outcome;
@@ -208,6 +208,12 @@ package cge_model_pkg;
     longint      last_word_beat;
     bit          word_beat_seen;
 
+    // Bank queues in cycles at the pins: a sample of cycle P enters its queue
+    // in P, may dispatch from P+1 on, and its bank is busy in P+3.
+    longint      queue_cycle [4][4][$];
+    int          queue_lane [4][4][$];
+    longint      dispatch_ring [4][4][4];    // dispatch cycles, indexed by cycle mod 4
+
     function new();
       lanes = -1;
       reset();
@@ -231,6 +237,11 @@ package cge_model_pkg;
         stale_count[slice]  = 0;
         range_drops[slice]  = 0;
         queue_drops[slice]  = 0;
+        for (int bank = 0; bank < 4; bank++) begin
+          queue_cycle[slice][bank].delete();
+          queue_lane[slice][bank].delete();
+          for (int index = 0; index < 4; index++) dispatch_ring[slice][bank][index] = -100;
+        end
       end
       for (int source = 0; source < 64; source++)
         for (int group = 0; group < 32; group++) begin
@@ -285,10 +296,38 @@ package cge_model_pkg;
       return result;
     endfunction
 
-    // Tap of one lane. time_ok is low when local time is invalid or init runs, and
-    // count_drop is low while the top is still in reset.
+    // BANK QUEUES AND DISPATCH
+    // Lanes of one cycle fill the free entries in lane order
+    function bit queue_take(int slice, int bank, longint cycle, int lane);
+      if (queue_cycle[slice][bank].size() >= 8) return 0;
+      queue_cycle[slice][bank].push_back(cycle);
+      queue_lane[slice][bank].push_back(lane);
+      return 1;
+    endfunction
+
+    // Oldest head whose bank is free, one per slice, after the lanes of the cycle
+    function void dispatch(longint cycle);
+      for (int slice = 0; slice < 4; slice++) begin
+        int chosen = -1;
+        for (int bank = 0; bank < 4; bank++) begin
+          if (queue_cycle[slice][bank].size() == 0 || queue_cycle[slice][bank][0] >= cycle ||
+              dispatch_ring[slice][bank][(cycle - 3) & 3] == cycle - 3) continue;
+          if (chosen < 0 || queue_cycle[slice][bank][0] < queue_cycle[slice][chosen][0] ||
+              (queue_cycle[slice][bank][0] == queue_cycle[slice][chosen][0] &&
+               queue_lane[slice][bank][0] < queue_lane[slice][chosen][0]))
+            chosen = bank;
+        end
+        if (chosen < 0) continue;
+        void'(queue_cycle[slice][chosen].pop_front());
+        void'(queue_lane[slice][chosen].pop_front());
+        dispatch_ring[slice][chosen][cycle & 3] = cycle;
+      end
+    endfunction
+
+    // Tap of one lane in a cycle at the pins. time_ok is low when local time is
+    // invalid or init runs, and count_drop is low while the top is still in reset.
     function tap_result_t tap(int source, int group, logic [31:0] stamp_now, logic [31:0] stamp,
-                              longint local_time, bit time_ok, bit count_drop);
+                              longint local_time, bit time_ok, bit count_drop, longint cycle, int lane);
       tap_result_t result;
       longint delay = longint'($signed(stamp_now - stamp));
 
@@ -309,6 +348,11 @@ package cge_model_pkg;
       result = evaluate(source, group, delay, local_time);
       if (result.outcome == RANGE_DROPPED) begin
         range_drops[result.slice] = add16(range_drops[result.slice], 1);
+        return result;
+      end
+      if (!queue_take(result.slice, source & 3, cycle, lane)) begin
+        queue_drops[result.slice] = add16(queue_drops[result.slice], 1);
+        result.outcome = QUEUE_DROPPED;
         return result;
       end
       if (result.stale) stale_count[result.slice] = add16(stale_count[result.slice], 1);

@@ -219,8 +219,9 @@ module cge_tb;
     logic [5:0]    own_old;
     logic [5:0]    own_new;
     bit            own_either;
-    bit            data_unknown;
     bit            lanes_read;
+    int            drops_slice;   // QUEUE_DROPS read of this slice, else -1
+    int            drops_low;
   } request_t;
 
   request_t waiting [$];
@@ -228,6 +229,7 @@ module cge_tb;
   longint   last_response_slot;
   int       responses_checked;
   int       requests_dropped;
+  longint   queue_drop_cycles [4][$];
 
   // SCALE UPDATES
   typedef struct {
@@ -243,8 +245,6 @@ module cge_tb;
 
   // CREDIT WORD HISTORY
   logic [7:0]   history [64][32][$];
-  bit           unknown_pair [64][32];
-  bit           slice_unknown [4];
   int           writes [64];
   int           sends [64];
   longint       tap_cycles [64][$];   // accepted taps per source, newest last
@@ -276,8 +276,11 @@ module cge_tb;
   // STATISTICS
   int taps_accepted [4];
   int taps_range_dropped;
+  int taps_queue_dropped;
   int taps_time_dropped;
   int stale_predicted;
+  logic [31:0] stamp_ones [4][4];    // bits seen high in accepted stamps, by lane and slice
+  logic [31:0] stamp_zeros [4][4];
   int nonzero_gradients;
   int kind_count [4];
 
@@ -289,6 +292,9 @@ module cge_tb;
   int     stamp_jumps;
   int     stamp_holds;
   bit     stamp_late_reported;
+  bit     free_running;       // ToD reset held, no sample can load
+  longint free_cycles;
+  longint free_holds;
 
   // BENCH STATE RESET
   function automatic void clear_tracking();
@@ -306,7 +312,6 @@ module cge_tb;
       for (int group = 0; group < group_count; group++) begin
         history[source][group].delete();
         history[source][group].push_back(8'd0);
-        unknown_pair[source][group] = 0;
       end
       writes[source] = 0;
       sends[source] = 0;
@@ -315,7 +320,7 @@ module cge_tb;
       last_sent[source] = '0;
       write_due[source].delete();
     end
-    for (int slice = 0; slice < 4; slice++) slice_unknown[slice] = 0;
+    for (int slice = 0; slice < 4; slice++) queue_drop_cycles[slice].delete();
   endfunction
 
   // MODEL SELF-CHECK
@@ -330,23 +335,23 @@ module cge_tb;
     record_t     record;
 
     // x = 100 then 200, k = 3: F' = 1600 - 200 + 400, d = 12, m = 100, e = 6, h = 200, r = 327
-    result = probe.tap(1, 2, 32'd1000, 32'd900, 48'h100, 1, 1);
+    result = probe.tap(1, 2, 32'd1000, 32'd900, 48'h100, 1, 1, 0, 0);
     check_value("first gradient", result.gradient, 0);
     check_value("first filtered", result.record.filtered, 1600);
-    result = probe.tap(1, 2, 32'd1000, 32'd800, 48'h101, 1, 1);
+    result = probe.tap(1, 2, 32'd1000, 32'd800, 48'h101, 1, 1, 10, 0);
     check_value("second filtered", result.record.filtered, 1800);
     check_value("second count", result.record.count, 2);
     check_value("second gradient", result.gradient, 8);
 
     // Epoch change takes F >> 4 as the new start: S' = 112, F' = 1800 - 225 + 40
-    result = probe.tap(1, 2, 32'd1000, 32'd980, 48'h1_0000, 1, 1);
+    result = probe.tap(1, 2, 32'd1000, 32'd980, 48'h1_0000, 1, 1, 20, 0);
     check_value("epoch change start", result.record.start, 112);
     check_value("epoch change filtered", result.record.filtered, 1615);
     check_value("epoch change minimum", result.record.minimum, 20);
     check_value("epoch change stale", result.stale, 0);
 
     // Three epochs later: stale, F' = 1454, d = 90 - 112, m = 20, e = 4, h = 160, r = 409
-    result = probe.tap(1, 2, 32'd1000, 32'd980, 48'h4_0000, 1, 1);
+    result = probe.tap(1, 2, 32'd1000, 32'd980, 48'h4_0000, 1, 1, 30, 0);
     check_value("stale flag", result.stale, 1);
     check_value("stale gradient", result.gradient, -70);
     check_value("stale count", probe.stale_count[0], 1);
@@ -440,7 +445,7 @@ module cge_tb;
     if (phase == PH_RESET) return;
     time_ok    = (phase == PH_RUN) && stamp_valid_now;
     count_drop = (phase == PH_RUN) || (cycle - release_cycle >= sync_delay);
-    result = model.tap(source, group, stamp_now, lane_tap[lane].stamp, local_now, time_ok, count_drop);
+    result = model.tap(source, group, stamp_now, lane_tap[lane].stamp, local_now, time_ok, count_drop, cycle, lane);
     case (result.outcome)
       TAP_ACCEPTED: begin
         if (source == trace_word)
@@ -450,14 +455,30 @@ module cge_tb;
         writes[source]++;
         tap_cycles[source].push_back(cycle);
         if (tap_cycles[source].size() > 64) void'(tap_cycles[source].pop_front());
-        if (!unknown_pair[source][group]) history[source][group].push_back(result.gradient);
+        history[source][group].push_back(result.gradient);
         if (deadline_check) write_due[source].push_back(cycle + 14);
         if (result.stale) stale_predicted++;
         if (result.gradient != 0) nonzero_gradients++;
+        stamp_ones[lane][result.slice] |= lane_tap[lane].stamp;
+        stamp_zeros[lane][result.slice] |= ~lane_tap[lane].stamp;
       end
       RANGE_DROPPED: taps_range_dropped++;
+      QUEUE_DROPPED: begin
+        taps_queue_dropped++;
+        queue_drop_cycles[result.slice].push_back(cycle);
+        if (queue_drop_cycles[result.slice].size() > 256) void'(queue_drop_cycles[result.slice].pop_front());
+      end
       default:       taps_time_dropped++;
     endcase
+  endfunction
+
+  // A counter read against traffic may count the drops of taps from 32 cycles
+  // before the request up to its ready cycle.
+  function automatic int queue_drops_until(int slice, longint at);
+    int count = int'(model.queue_drops[slice]);
+    foreach (queue_drop_cycles[slice][index])
+      if (queue_drop_cycles[slice][index] > at) count--;
+    return count;
   endfunction
 
   function automatic void accept_request(beat_t beat);
@@ -490,9 +511,9 @@ module cge_tb;
     request.own_new      = model.own_device;
     request.own_either   = own_before != model.own_device;
     request.lanes_read   = !field.write && field.target == 0 && field.address == ADDR_LANES && model.lanes < 0;
-    request.data_unknown = !field.write && field.target >= 1 && field.target <= 4 &&
-                           slice_unknown[field.target - 1] &&
-                           (field.address == ADDR_STALE_COUNT || field.address == ADDR_QUEUE_DROPS);
+    request.drops_slice  = (!field.write && field.target >= 1 && field.target <= 4 &&
+                            field.address == ADDR_QUEUE_DROPS) ? int'(field.target) - 1 : -1;
+    request.drops_low    = (request.drops_slice < 0) ? 0 : queue_drops_until(request.drops_slice, cycle - 32);
 
     // Responses that become ready after an OWN_DEVICE write may carry either value
     if (request.own_either) begin
@@ -550,6 +571,7 @@ module cge_tb;
     end
     for (int lane = 0; lane < 4; lane++)
       if (lane_tap[lane].valid) process_tap(lane);
+    model.dispatch(cycle);
     if (beat_staged) process_beat();
   endfunction
 
@@ -589,7 +611,6 @@ module cge_tb;
     for (int group = 0; group < group_count; group++) begin
       logic [7:0] value;
       int found;
-      if (unknown_pair[device][group]) continue;
       value = word[8*group +: 8];
       found = -1;
       for (int index = 0; index < history[device][group].size(); index++)
@@ -609,7 +630,7 @@ module cge_tb;
       logic [255:0] expected;
       expected = model.credit_word(device);
       for (int group = 0; group < group_count; group++)
-        if (!unknown_pair[device][group] && word[8*group +: 8] != expected[8*group +: 8])
+        if (word[8*group +: 8] != expected[8*group +: 8])
           fail($sformatf("sweep: word %0d byte %0d is %0d, expected final %0d", device, group,
                          $signed(word[8*group +: 8]), $signed(expected[8*group +: 8])));
     end
@@ -644,7 +665,12 @@ module cge_tb;
       if (!(field.data inside {32'd8, 32'd16, 32'd32}))
         fail($sformatf("LANES reads %0d, which can't take one word beat every four cycles", field.data));
       model.lanes = int'(field.data);
-    end else if (!request.data_unknown && field.data != expected.data) begin
+    end else if (request.drops_slice >= 0) begin
+      int high = queue_drops_until(request.drops_slice, request.cycle + READY_LATENCY);
+      if (field.data < request.drops_low || field.data > high)
+        fail($sformatf("read %s reads %0d, expected %0d to %0d (request at %0d)", name, field.data, request.drops_low,
+                       high, request.cycle));
+    end else if (field.data != expected.data) begin
       fail($sformatf("%s %s reads 0x%08h, expected 0x%08h (request at %0d)", request.request.write ? "write" : "read",
                      name, field.data, expected.data, request.cycle));
     end
@@ -699,6 +725,11 @@ module cge_tb;
       if (stamp_now < stamp_previous) $display("INFO fab_stamp wrapped in cycle %0d", cycle);
       else if (delta > 1) stamp_jumps++;
       else if (delta == 0) stamp_holds++;
+      if (free_running) begin
+        free_cycles++;
+        if (delta == 0) free_holds++;
+        if (delta > 1) fail($sformatf("local time jumped by %0d ns under the ToD reset", delta));
+      end
     end else begin
       stamp_valid_delay = cycle - release_cycle;
     end
@@ -1072,11 +1103,6 @@ module cge_tb;
     endcase
   endfunction
 
-  function automatic void mark_unknown(int source, int group);
-    unknown_pair[source][group] = 1;
-    slice_unknown[group >> 3] = 1;
-  endfunction
-
   // FINAL DRAIN AND SWEEP
   // Credits to the filler keep every slot merged while the last gradients land,
   // so the first sweep still finds the pending words.
@@ -1104,13 +1130,13 @@ module cge_tb;
       logic [255:0] expected;
       expected = model.credit_word(device);
       for (int group = 0; group < group_count; group++)
-        if (!unknown_pair[device][group] && last_sent[device][8*group +: 8] != expected[8*group +: 8])
+        if (last_sent[device][8*group +: 8] != expected[8*group +: 8])
           fail($sformatf("word %0d byte %0d last sent as %0d, final gradient %0d", device, group,
                          $signed(last_sent[device][8*group +: 8]), $signed(expected[8*group +: 8])));
     end
   endtask
 
-  // Counters against the model, QUEUE_DROPS included, which must stay 0
+  // Counters against the model
   task automatic finish_checks();
     wait_responses();
     read_all_registers();
@@ -1320,7 +1346,6 @@ module cge_tb;
     for (int index = 0; index < 1300; index++) begin
       int source = 4 * random_below(15);
       int group = random_below(8);
-      mark_unknown(source, group);
       tap(0, source, group, pair_delay(source, group));
       for (int lane = 1; lane < 4; lane++) spread_tap(lane);
       random_credit_cycle(50);
@@ -1334,8 +1359,43 @@ module cge_tb;
     rate = window_rate(reads[0], reads[1]);
     $display("FIGURE one_bank_rate %0.3f", rate);
     if (rate < 0.49) fail("one bank takes fewer than one sample every two cycles");
+    queue_fill();
     drain_and_sweep();
     finish_checks();
+  endtask
+
+  // QUEUE FILL ON EVERY BANK OF EVERY SLICE
+  // Three lanes in four go to one bank, which keeps its queue full while the
+  // head passes every entry. A sample lost or overwritten in the queue shows
+  // in its pair's gradient.
+  task automatic queue_fill();
+    for (int target = 1; target <= slice_count; target++) config_write(target, ADDR_FILTER, {16'd0, 8'd1, 8'd2});
+    config_settle();
+    for (int pass = 0; pass < 2; pass++)
+      for (int slice = 0; slice < 4; slice++)
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int index = 0; index < 17 + 6 * pass; index++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+              int lane_slice = slice;
+              int lane_bank = bank;
+              int source;
+              int group;
+              // Spread lane
+              if (random_below(4) == 0) begin
+                lane_slice = random_below(4);
+                lane_bank = random_below(4);
+              end
+              source = source_in_bank(lane_bank);
+              group = 8 * lane_slice + random_below(8);
+              tap(lane, source, group, 1000 + random_below(500));
+            end
+            random_credit_cycle(30);
+            tick();
+          end
+          idle(20);
+        end
+    config_settle();
+    for (int target = 1; target <= slice_count; target++) config_read(target, ADDR_QUEUE_DROPS);
   endtask
 
   // SCALE LANES
@@ -1577,6 +1637,54 @@ module cge_tb;
     if (revisits[0] + revisits[1] + revisits[2] != pairs.size()) fail("stale test: some revisits were not made");
     drain_and_sweep();
     finish_checks();
+
+    core_assert();
+    idle(8);
+    core_release();
+    wait_run();
+    stale_sweeps();
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // STALE SWEEPS OVER EVERY ROW
+  // One sweep takes every pair of every slice within one epoch of 576 cycles
+  // (EPOCH_SHIFT 9). Between two visits of a row, the sweep order sets how
+  // many other rows of its bank set the same half flag. Gaps of one epoch
+  // inside a half and across both half edges, in both orders, give every row
+  // an odd and an even count; gaps of 16 and 9 epochs follow.
+  function automatic void sweep_cycle(int index, bit descending);
+    int bank = index % 4;
+    int row = descending ? 127 - index / 4 : index / 4;
+    int source = ((row & 15) << 2) | bank;
+    for (int slice = 0; slice < 4; slice++) begin
+      int group = 8 * slice + (row >> 4);
+      tap(slice, source, group, pair_delay(source, group));
+    end
+  endfunction
+
+  task automatic stale_sweeps();
+    int     offsets [6] = '{0, 1, 2, 18, 19, 28};
+    bit     descending [6] = '{0, 0, 1, 0, 0, 0};
+    longint first;
+
+    config_write(0, ADDR_EPOCH_SHIFT, 9);
+    config_settle();
+    first = epoch_now() + 1;
+    while (first % 8 != 6) first++;
+    foreach (offsets[sweep]) begin
+      // First cycle of the epoch
+      while (epoch_now() < first + offsets[sweep]) tick();
+      for (int index = 0; index < 512; index++) begin
+        sweep_cycle(index, descending[sweep]);
+        random_credit_cycle(20);
+        tick();
+      end
+      if (epoch_now() != first + offsets[sweep]) fail($sformatf("stale sweep %0d ran past its epoch", sweep));
+      idle(30);
+      // Stale counts of the sweep
+      for (int target = 1; target <= slice_count; target++) config_read(target, ADDR_STALE_COUNT);
+    end
   endtask
 
   // IDLE-SLOT POINTER
@@ -1634,6 +1742,11 @@ module cge_tb;
     // EPOCH_SHIFT range
     foreach (shift_values[index]) begin
       config_write(0, ADDR_EPOCH_SHIFT, shift_values[index]);
+      config_read(0, ADDR_EPOCH_SHIFT);
+    end
+    // One high bit over a value in range
+    for (int bit_index = 5; bit_index < 32; bit_index++) begin
+      config_write(0, ADDR_EPOCH_SHIFT, 32'd12 | (32'd1 << bit_index));
       config_read(0, ADDR_EPOCH_SHIFT);
     end
 
@@ -1780,6 +1893,74 @@ module cge_tb;
     special_percent = 0;
     drain_and_sweep();
     finish_checks();
+
+    core_assert();
+    idle(8);
+    core_release();
+    wait_run();
+    stamp_sweep();
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
+  // STAMPS AND THE RANGE CHECK
+  // Local time follows forward jumps of the time of day, so that every stamp
+  // bit takes both values in accepted lanes of every lane and slice. Jumps stay
+  // below one epoch at EPOCH_SHIFT 28, which keeps the stale rule exact.
+  function automatic void random_stamp_tap(int lane);
+    int     source = random_below(16);
+    int     group = random_below(32);
+    longint limit = longint'(model.max_delay[group >> 3]);
+    longint edges [9] = '{0, limit, limit + 1, -1, 65535, 65536, -65536, 64'h7FFF_FFFF, -64'h8000_0000};
+    case (random_below(10))
+      0, 1, 2, 3, 4: tap(lane, source, group, longint'(random_below(int'(limit) + 1)));
+      5:             tap(lane, source, group, edges[random_below(9)]);
+      6:             tap(lane, source, group, limit + 1 + random_below(1 << 20));
+      7:             tap(lane, source, group, -1 - random_below(1 << 20));
+      default:       tap_stamp(lane, source, group, random32());
+    endcase
+  endfunction
+
+  function automatic logic [15:0] random_limit();
+    case (random_below(4))
+      0:       return 16'hFFFF;
+      1:       return 16'h8000 | 16'(random32());
+      2:       return 16'(200 + random_below(2000));
+      default: return 16'(random32());
+    endcase
+  endfunction
+
+  task automatic stamp_sweep();
+    config_write(0, ADDR_EPOCH_SHIFT, 28);
+    config_settle();
+    for (int round = 0; round < 48; round++) begin
+      int guard = 0;
+      // New limits
+      if (round % 8 == 0) begin
+        for (int target = 1; target <= slice_count; target++) config_write(target, ADDR_MAX_DELAY, random_limit());
+        config_settle();
+        for (int target = 1; target <= slice_count; target++) config_read(target, ADDR_RANGE_DROPS);
+      end
+      tod_jump_ns = (longint'(1) << 26) + longint'(random32() % (3 << 26));
+      time_grace_until = cycle + 300;
+      idle(4);
+      // Local time catches up
+      while (local_now - longint'(tod_now) < -OFFSET_LIMIT && guard < 300) begin
+        if (random_below(2) == 0) random_stamp_tap(random_below(4));
+        tick();
+        guard++;
+      end
+      for (int index = 0; index < 30; index++) begin
+        for (int lane = 0; lane < 4; lane++) random_stamp_tap(lane);
+        random_credit_cycle(30);
+        tick();
+      end
+    end
+    for (int lane = 0; lane < 4; lane++)
+      for (int slice = 0; slice < 4; slice++)
+        if (stamp_ones[lane][slice] != '1 || stamp_zeros[lane][slice] != '1)
+          fail($sformatf("stamps: lane %0d of slice %0d never accepted a stamp with bits %h high or %h low", lane,
+                         slice, ~stamp_ones[lane][slice], ~stamp_zeros[lane][slice]));
   endtask
 
   // EVERY REGISTER READ IN THE FIRST CYCLE AFTER INIT
@@ -1961,10 +2142,49 @@ module cge_tb;
       idle(3);
     end
 
+    same_pair_bursts();
     latency_trials(30, 16, latency);
     $display("INFO gradient latency %0d", latency);
     drain_and_sweep();
     finish_checks();
+  endtask
+
+  // SAME-PAIR BURSTS ON EVERY BANK OF EVERY SLICE
+  // Three samples of one pair in each slice, one or two cycles apart. With
+  // FILTER_SHIFT 1 and MIN_COUNT 1 every sample moves the gradient, so one
+  // that missed the record before it shows in the word.
+  task automatic same_pair_bursts();
+    int gaps [4][2] = '{'{1, 1}, '{1, 2}, '{2, 1}, '{2, 2}};
+    int sources [4];
+    int groups [4];
+
+    for (int target = 1; target <= slice_count; target++) config_write(target, ADDR_FILTER, {16'd0, 8'd1, 8'd1});
+    config_settle();
+    for (int round = 0; round < 64; round++) begin
+      int bank = round % 4;
+      int pattern = (round / 4) % 4;
+      for (int slice = 0; slice < 4; slice++) begin
+        sources[slice] = source_in_bank(bank);
+        groups[slice] = 8 * slice + random_below(8);
+      end
+      for (int index = 0; index < 3; index++) begin
+        for (int slice = 0; slice < 4; slice++) tap(slice, sources[slice], groups[slice], 900 + random_below(700));
+        tick();
+        if (index < 2 && gaps[pattern][index] == 2) begin
+          // Another row of the bank in the gap
+          if (round >= 32)
+            for (int slice = 0; slice < 4; slice++) begin
+              int other = source_in_bank(bank);
+              if (other == sources[slice]) other = (other + 4) % 60;
+              tap(slice, other, groups[slice], 900 + random_below(700));
+            end
+          tick();
+        end
+      end
+      idle(16);
+      for (int slice = 0; slice < 4; slice++) credit(sources[slice]);
+      idle(4);
+    end
   endtask
 
   // RESETS OF ONE DOMAIN IN MID-TRAFFIC
@@ -1999,6 +2219,28 @@ module cge_tb;
       traffic_burst(300, 6);
     end
 
+    // Credit words after a short core reset. Slice k's last gradient before the
+    // reset is for word 10 + k, and after init one slice writes the words of
+    // the others, whose bytes of slice k must be back at zero.
+    for (int writer = 0; writer < 2; writer++) begin
+      idle(20);
+      for (int index = 0; index < 3; index++) begin
+        for (int slice = 0; slice < 4; slice++) tap(slice, 10 + slice, 8 * slice + 3, 500 + 300 * index);
+        idle(4);
+      end
+      idle(30);
+      core_assert();
+      idle(3);
+      core_release();
+      wait_run();
+      for (int slice = 0; slice < 4; slice++)
+        if (slice != writer) begin
+          tap(writer, 10 + slice, 8 * writer + 5, 400);
+          tick();
+        end
+      idle(40);
+    end
+
     // Core reset with scan_mode high, which bypasses the reset synchronizers
     scan_mode = 1'b1;
     sync_delay = 0;
@@ -2015,27 +2257,47 @@ module cge_tb;
     sync_delay = 2;
     traffic_burst(300, 6);
 
-    // ToD reset alone, with the time of day moved while it lasts
-    for (int round = 0; round < 3; round++) begin
+    // ToD reset alone, with the time of day moved while it lasts. From 30
+    // cycles after the pin until the release no sample loads, so local time
+    // holds in one cycle of nine and never jumps. Round 3 asserts the reset
+    // right after a sample was taken, with req still high.
+    for (int round = 0; round < 4; round++) begin
       longint offset_before;
       longint offset_after;
       traffic_burst(100, 6);
+      // Handshake in flight
+      if (round == 3) begin
+        int jumps = stamp_jumps;
+        tod_jump_ns = 300;
+        time_grace_until = cycle + 400;
+        for (int guard = 0; guard < 300 && stamp_jumps == jumps; guard++) traffic_burst(1, 6);
+        if (stamp_jumps == jumps) fail("local time did not follow a jump of the time of day");
+      end
       offset_before = local_now - longint'(tod_now);
       tod_rst_n = 1'b0;
-      for (int index = 0; index < 60 + 40 * round; index++) begin
-        if (index == 10) begin
+      for (int index = 0; index < 120 + 40 * round; index++) begin
+        if (index == 30) begin
+          free_running = 1;
+          free_cycles = 0;
+          free_holds = 0;
+        end
+        if (index == 40) begin
           tod_jump_ns = (round == 2) ? -20 : 1500 + 1000 * round;
           time_grace_until = cycle + 400;
         end
         traffic_burst(1, 6);
       end
+      free_running = 0;
+      if (9 * free_holds < free_cycles - 8 || 9 * free_holds > free_cycles + 8)
+        fail($sformatf("local time held in %0d of %0d cycles under the ToD reset, not one in nine", free_holds,
+                       free_cycles));
       tod_rst_n = 1'b1;
       time_grace_until = cycle + 200;
       for (int lane = 0; lane < 4; lane++) spread_tap(lane);
       void'(stage_config(0, 0, ADDR_EPOCH_SHIFT, '0));
       credit(random_below(64));
       tick();
-      traffic_burst(1200, 6);
+      traffic_burst(round == 2 ? 1200 : 500, 6);
 
       // Behind the target, local time slews back by skipping advances
       offset_after = local_now - longint'(tod_now);
@@ -2103,10 +2365,15 @@ module cge_tb;
     for (int index = 0; index < 4096; index++) idle_count_ring[index] = 0;
     for (int index = 0; index < 4; index++) begin
       taps_accepted[index] = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        stamp_ones[index][slice] = '0;
+        stamp_zeros[index][slice] = '0;
+      end
       kind_count[index] = 0;
       bank_position[index] = 0;
     end
     taps_range_dropped = 0;
+    taps_queue_dropped = 0;
     taps_time_dropped = 0;
     stale_predicted = 0;
     nonzero_gradients = 0;
@@ -2117,6 +2384,9 @@ module cge_tb;
     stamp_jumps = 0;
     stamp_holds = 0;
     stamp_late_reported = 0;
+    free_running = 0;
+    free_cycles = 0;
+    free_holds = 0;
     special_percent = 0;
     for (int source = 0; source < device_count; source++) begin
       sender_word[source] = '0;
@@ -2131,9 +2401,11 @@ module cge_tb;
     model_self_check();
 
     // Watchdog at about one and a half times the cycles of a passing run
-    if (test_name inside {"workload", "core_reset", "resets", "banks"}) cycle_limit = 10000;
-    else if (test_name == "stale") cycle_limit = 13000;
+    if (test_name inside {"workload", "resets", "banks"}) cycle_limit = 10000;
+    else if (test_name == "core_reset") cycle_limit = 15000;
+    else if (test_name == "stale") cycle_limit = 42000;
     else if (test_name == "init_read") cycle_limit = 16000;
+    else if (test_name == "pairs") cycle_limit = 9000;
     else cycle_limit = 6000;
 
     case (test_name)
@@ -2151,9 +2423,9 @@ module cge_tb;
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("INFO %s: %0d cycles, taps accepted %0d %0d %0d %0d, range drops %0d, time drops %0d, stale %0d",
+    $display("INFO %s: %0d cycles, taps accepted %0d %0d %0d %0d, range drops %0d, queue drops %0d, time drops %0d, stale %0d",
              test_name, cycle, taps_accepted[0], taps_accepted[1], taps_accepted[2], taps_accepted[3],
-             taps_range_dropped, taps_time_dropped, stale_predicted);
+             taps_range_dropped, taps_queue_dropped, taps_time_dropped, stale_predicted);
     $display("INFO beats out: kind0 %0d kind1 %0d kind2 %0d kind3 %0d, responses %0d, scale updates %0d (latency %0d)",
              kind_count[0], kind_count[1], kind_count[2], kind_count[3], responses_checked, scale_updates,
              scale_latency);
