@@ -24,7 +24,10 @@ four instances of the hardened partition ``cge_slice`` and eight
    * - constraints
      - ``flow/sdc/``, by level and mode
      - placement runs
-   * - netlist, LEF, Liberty, GDS, SPEF
+   * - slice LEF and Liberty (slow, typical, fast)
+     - ``build/flow/cge_slice/`` by ``make abstract-slice``
+     - from the placed slice, each corner in its own session
+   * - netlist, LEF, Liberty, GDS, SPEF of the top
      - ``build/``
      - from the first full pass on
 
@@ -82,6 +85,16 @@ Registers are reached only through configuration beats on the credit streams
 - set ``EPOCH_SHIFT`` once, before traffic, because a change with traffic
   flowing can misjudge the stale state of idle pairs,
 - read ``STATUS`` and the drop counters to see losses.
+
+Outline and pins
+----------------
+
+The placed top of run ``place-03`` is 461.97 x 92.61 um. From west to east it
+holds the ToD strip (9.18 um), slice 0, an 8.1 um channel, slice 1, the
+centre (71.55 um), slice 2, a channel and slice 3. The fabric pins lie on the
+south edge and the queue manager, clock, reset and scan pins on the north
+edge, both over the centre. The ToD pins lie on the west edge. The top routes
+up to M7, and its power mesh on M8 and M9 is fed at supply pins on M9.
 
 Open points
 -----------
