@@ -56,7 +56,7 @@ Runs
      - 460.4 x 92.6 um
 
    * - ``place-03``
-     - see ``git log``
+     - 0f04a85
      - top
      - detailed placement
      - +15.9 ps
