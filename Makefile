@@ -246,14 +246,15 @@ ci-flow: ci-slice $(TOP_DIR)/synth.v
 
 # FUNCTION CHECKS
 # The top's bench holds all of the RTL, so its mutants are drawn over both
-# levels. The slice's own configuration is checked for its design entry.
+# levels. The slice is tested where it stands, through the same bench, with
+# its mutants drawn from its own modules.
 function = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(CI_DIR)/$(3) 2>&1 \
   | tee $(CI_DIR)/$(3).log && \
   tail -n 1 $(CI_DIR)/$(3).log | grep -q '^SIGNOFF PARTIAL'
 
 ci-function:
 	mkdir -p $(CI_DIR)
-	$(call function,cge_slice,lock$(comma)design,slice_design)
+	$(call function,cge_slice,lock$(comma)design$(comma)bench$(comma)mutants,slice_function)
 	$(call function,cge_top,lock$(comma)design$(comma)bench$(comma)mutants,top_function)
 
 # A1 NETS
