@@ -26,6 +26,7 @@ TOP_SDC   := flow/sdc/cge_top.sdc
 CI_DIR    := $(dir $(BUILD))ci
 comma     := ,
 
+.PHONY: signoff gds-slice gds-top
 .PHONY: all slice top synth-slice synth-top place-slice place-top timing-slice timing-top \
         abstract-slice images ci-slice ci-flow check-floorplan check-floorplan-negative \
         check-global-place-negative ci-function check-a1-nets check-a1-nets-negative ci \
@@ -33,8 +34,8 @@ comma     := ,
 .DELETE_ON_ERROR:
 
 all: slice top
-slice: place-slice timing-slice abstract-slice
-top: place-top timing-top
+slice: gds-slice abstract-slice
+top: gds-top
 
 # CONTENT STAMPS
 # Rules depend on stamps rather than on sources, so that a fresh checkout with
@@ -52,6 +53,10 @@ scripts_scan_stitch  = open.tcl scan_stitch.tcl
 scripts_spares       = open.tcl spares.tcl
 scripts_repair       = open.tcl repair.tcl
 scripts_placed       = open.tcl detail_place.tcl
+scripts_cts          = open.tcl cts.tcl
+scripts_global_route = open.tcl global_route.tcl
+scripts_detail_route = open.tcl detail_route.tcl
+scripts_final        = open.tcl final.tcl
 scripts_timing       = open.tcl timing.tcl
 scripts_abstract     = open.tcl abstract.tcl
 scripts_image        = placed_def.tcl placed_image.py
@@ -102,6 +107,13 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 # Each stage reads the previous database and writes its own, so a change reruns
 # only the stages after it.
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch spares repair placed
+ROUTE_STAGES = cts global_route detail_route final
+
+PYTHON_EXE ?= python3
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 run_stage = mkdir -p $(@D)/logs && \
   $(6) DESIGN=$(1) LEVEL=$(2) STAGE_IN=$(3) STAGE_OUT=$@ SDC_FILE=$(4) BUILD_DIR=$(@D) \
@@ -109,9 +121,13 @@ run_stage = mkdir -p $(@D)/logs && \
   $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(5) 2>&1 \
   | tee $(@D)/logs/$(or $(7),$(basename $(@F))).log
 
+# Stages after the clock tree time two corners, so that hold is repaired at
+# the fast one, against the port budgets of the built tree.
+routed_env = CORNERS="slow fast" CLOCK_TREE_BUILT=1
+
 # $(1) level directory, $(2) design, $(3) level, $(4) SDC, $(5) slice views for the top
 define level_rules
-$(foreach s,$(STAGES) timing,$(eval $(call stamp_rule,$(1),$(3),$(4),$(s))))
+$(foreach s,$(STAGES) $(ROUTE_STAGES) timing,$(eval $(call stamp_rule,$(1),$(3),$(4),$(s))))
 
 $(1)/floorplan.odb: $(1)/synth.v $(1)/stamps/floorplan $(5)
 	$$(call run_stage,$(2),$(3),,$(4),flow/scripts/floorplan_$(3).tcl)
@@ -131,18 +147,37 @@ $(1)/repair.odb: $(1)/spares.odb $(1)/stamps/repair
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/repair.tcl)
 $(1)/placed.odb: $(1)/repair.odb $(1)/stamps/placed
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/detail_place.tcl)
+$(1)/cts.odb: $(1)/placed.odb $(1)/stamps/cts
+	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/cts.tcl,CORNERS="slow fast")
+$(1)/global_route.odb: $(1)/cts.odb $(1)/stamps/global_route
+	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/global_route.tcl,$(routed_env))
+$(1)/detail_route.odb: $(1)/global_route.odb $(1)/stamps/detail_route
+	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/detail_route.tcl,$(routed_env))
+$(1)/final.odb: $(1)/detail_route.odb $(1)/stamps/final
+	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/final.tcl,$(routed_env))
+$(1)/final.gds: $(1)/final.odb $(6)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(KLAYOUT_LEFS) $(7) --reference-dir $(abspath $(1))
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=$(1)/final.def \
+	  -rd in_files="$(GDS_FILES) $(6)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/gds.log
 $(1)/timing.done: $(1)/placed.odb $(1)/stamps/timing
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/timing.tcl,MODE=func,timing_func)
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/timing.tcl,MODE=shift,timing_shift)
 	touch $$@
 endef
 
-$(eval $(call level_rules,$(SLICE_DIR),cge_slice,slice,$(SLICE_SDC)))
-$(eval $(call level_rules,$(TOP_DIR),cge_top,top,$(TOP_SDC),$(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice_slow.lib))
+$(eval $(call level_rules,$(SLICE_DIR),cge_slice,slice,$(SLICE_SDC),,,$(PLATFORM_DIR)/lef/fakeram7_128x64.lef))
+$(eval $(call level_rules,$(TOP_DIR),cge_top,top,$(TOP_SDC),$(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice_slow.lib,$(SLICE_DIR)/final.gds,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_DIR)/cge_slice.lef))
 
-$(foreach s,$(STAGES),$(eval $(s)-slice: $(SLICE_DIR)/$(s).odb))
-$(foreach s,$(STAGES),$(eval $(s)-top: $(TOP_DIR)/$(s).odb))
-.PHONY: $(foreach s,$(STAGES),$(s)-slice $(s)-top)
+$(foreach s,$(STAGES) $(ROUTE_STAGES),$(eval $(s)-slice: $(SLICE_DIR)/$(s).odb))
+$(foreach s,$(STAGES) $(ROUTE_STAGES),$(eval $(s)-top: $(TOP_DIR)/$(s).odb))
+.PHONY: $(foreach s,$(STAGES) $(ROUTE_STAGES),$(s)-slice $(s)-top)
+
+gds-slice: $(SLICE_DIR)/final.gds
+gds-top: $(TOP_DIR)/final.gds
 
 place-slice: $(SLICE_DIR)/placed.odb
 place-top: $(TOP_DIR)/placed.odb
@@ -150,17 +185,18 @@ timing-slice: $(SLICE_DIR)/timing.done
 timing-top: $(TOP_DIR)/timing.done
 
 # SLICE VIEWS
-# One session for each corner, so that each view holds only its own corner's delays
+# One session for each corner, so that each view holds only its own corner's
+# delays. They come from the routed slice and its extracted parasitics.
 SLICE_VIEWS = $(SLICE_DIR)/cge_slice.lef $(foreach c,slow typical fast,$(SLICE_DIR)/cge_slice_$(c).lib)
 
 abstract-slice: $(SLICE_VIEWS)
 
 $(eval $(call stamp_rule,$(SLICE_DIR),slice,$(SLICE_SDC),abstract))
 
-$(SLICE_VIEWS) &: $(SLICE_DIR)/placed.odb $(SLICE_DIR)/stamps/abstract
-	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=slow,abstract_slow)
-	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=typical,abstract_typical)
-	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=fast,abstract_fast)
+$(SLICE_VIEWS) &: $(SLICE_DIR)/final.odb $(SLICE_DIR)/stamps/abstract
+	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=slow CLOCK_TREE_BUILT=1,abstract_slow)
+	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=typical CLOCK_TREE_BUILT=1,abstract_typical)
+	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=fast CLOCK_TREE_BUILT=1,abstract_fast)
 
 # PICTURES
 images: runs/top_placed.png runs/slice_placed.png
@@ -254,8 +290,8 @@ function = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(CI_DIR)/$(3) 2>&
 
 ci-function:
 	mkdir -p $(CI_DIR)
-	$(call function,cge_slice,lock$(comma)design$(comma)bench$(comma)mutants,slice_function)
-	$(call function,cge_top,lock$(comma)design$(comma)bench$(comma)mutants,top_function)
+	$(call function,cge_slice,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,slice_function)
+	$(call function,cge_top,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,top_function)
 
 # A1 NETS
 check-a1-nets: $(SLICE_DIR)/synth.v $(TOP_DIR)/synth.v
@@ -268,7 +304,29 @@ check-a1-nets-negative: $(SLICE_DIR)/synth.v $(TOP_DIR)/synth.v
 
 ci: ci-function ci-flow check-a1-nets
 
+# SIGN-OFF
+# Both levels to GDS, the command on each (the slice first, since the top's
+# check of its levels reads the slice's run), then the project's own scripts.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_DIR = $(dir $(BUILD))signoff
+OWN_CHECKS  = scan-shift four-state flat-timing targets
+
+signoff: all
+	mkdir -p $(SIGNOFF_DIR)
+	failed=""; \
+	for level in cge_slice cge_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml 2>&1 | tee $(SIGNOFF_DIR)/$$level.log; \
+	  tail -n 1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(SIGNOFF_DIR)/$$check.log || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"
+
 clean-slice:
 	rm -rf $(SLICE_DIR)
 clean-top:
 	rm -rf $(TOP_DIR)
+
+-include $(sort $(wildcard mk/*.mk))

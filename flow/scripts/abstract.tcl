@@ -5,16 +5,14 @@ set ::env(SIGNOFF_MODE) func
 source [file join [file dirname [info script]] open.tcl]
 
 # TIMING MODEL
-estimate_parasitics -placement
+read_spef $::env(BUILD_DIR)/final.spef
 write_timing_model -library_name cge_slice_$corner -cell_name cge_slice \
   $::env(BUILD_DIR)/cge_slice_$corner.lib
 
 # LEF ABSTRACT
-# M3 holds no shapes before routing, so it is blocked over the whole slice
-# to keep the top's wires on M6 and M7. The abstract is the same at every
-# corner, and the slow session writes it.
+# Every layer to M5 is blocked over the routed slice, so the top's wires
+# pass over it on M6 and M7. The abstract is the same at every corner, and
+# the slow session writes it.
 if {$corner eq "slow"} {
-  set die [$block getDieArea]
-  odb::dbObstruction_create $block [$tech findLayer M3] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/cge_slice.lef
 }

@@ -8,32 +8,55 @@ foreach vt {L R SL} {
   lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# One corner's views, the slow one (SS, the WC libraries) unless CORNER names another
+# One corner's views, the slow one (SS, the WC libraries) unless CORNER names
+# another. CORNERS lists several for the stages that repair hold.
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-set process [dict get {slow SS typical TT fast FF} $corner]
-set lib_files {}
-foreach vt {LVT RVT SLVT} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    lappend lib_files $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib.gz
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+
+proc corner_libs {corner} {
+  global lib_dir platform_dir level
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
-  lappend lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  if {$level eq "slice"} {
+    lappend files $lib_dir/fakeram7_128x64.lib
+  } else {
+    lappend files $lib_dir/fakeregfile_64x64.lib $::env(SLICE_DIR)/cge_slice_$corner.lib
+  }
+  return $files
 }
 
 if {$level eq "slice"} {
-  set sram_masters {fakeram7_128x64}
+  lappend lef_files $platform_dir/lef/fakeram7_128x64.lef
 } else {
-  set sram_masters {fakeregfile_64x64}
+  lappend lef_files $platform_dir/lef/fakeregfile_64x64.lef $::env(SLICE_DIR)/cge_slice.lef
 }
-foreach master $sram_masters {
-  lappend lef_files $platform_dir/lef/$master.lef
-  lappend lib_files $lib_dir/$master.lib
-}
-if {$level eq "top"} {
-  lappend lef_files $::env(SLICE_DIR)/cge_slice.lef
-  lappend lib_files $::env(SLICE_DIR)/cge_slice_$corner.lib
+
+proc read_libraries {} {
+  global corners
+  if {[llength $corners] == 1} {
+    foreach lib [corner_libs [lindex $corners 0]] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 set_thread_count $::env(NUM_CORES)
@@ -43,16 +66,17 @@ if {$::env(STAGE_IN) eq ""} {
   foreach lef $lef_files {
     read_lef $lef
   }
-  foreach lib $lib_files {
-    read_liberty $lib
-  }
+  read_libraries
   read_verilog $::env(NETLIST)
   link_design $::env(DESIGN)
 } else {
   read_db $::env(STAGE_IN)
-  foreach lib $lib_files {
-    read_liberty $lib
-  }
+  read_libraries
+}
+
+# Stages after the clock tree read the port budgets against the built tree
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
 }
 
 # The SDC's messages are kept, so that a check can fail on a name that matches nothing

@@ -1,12 +1,15 @@
 source [file join [file dirname [info script]] open.tcl]
 
 # GROUP COUNT
-# The spares must reach 3% of the level's instances once they are added.
+# The spares must reach 3% of the level's instances at the end of the flow.
+# The clock tree and hold repair add instances after this stage, so the count
+# is sized for a tenth more than there are now.
 set share 0.03
+set growth 1.10
 set group_masters {
   NAND2x1 NOR2x1 INVx1 AOI22x1 OAI22x1 XOR2x1 BUFx2 TIEHIx1 TIELOx1 SDFHx1
 }
-set instance_count [llength [$block getInsts]]
+set instance_count [expr {$growth * [llength [$block getInsts]]}]
 set group_size [llength $group_masters]
 set groups_needed [expr {int(ceil($share * $instance_count / (1.0 - $share) / $group_size))}]
 

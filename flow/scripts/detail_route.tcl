@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] open.tcl]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# FILL
+# Fill and decap go in before routing, since decap placed after it can break
+# spacing to the wires.
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+connect_supplies
+
+# DETAILED ROUTE
+set top_layer [expr {$level eq "slice" ? "M5" : "M7"}]
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1 -drc_report_iter_step 10
+check_antennas -report_file $reports/antennas.rpt
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] open.tcl]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# LAYERS
+# The slice keeps to M5, so that the top's M6 and M7 pass over it.
+set top_layer [expr {$level eq "slice" ? "M5" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_wire_rc -clock -layer M5
+
+# M2 keeps the platform's 25% reserve for pin access, and the layers above
+# give up 15%. At 25% on every layer the slice's global route still
+# overflowed by 409 after ten extra rounds, mostly on M3 at the banks' pin
+# edges and between the pipes.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-$top_layer 0.15
+
+# CLOCK NET RULES
+# The tree's double-spacing rule on its root nets cost the router a round of
+# rip-up for every gated tree (GRT-0273), and the route did not converge.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# REPAIR
+# Setup is repaired with the scan ports held low, hold with them free, as
+# after the clock tree.
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {20 10}
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+connect_supplies
+report_design_area
+
+write_db $::env(STAGE_OUT)
