@@ -99,18 +99,26 @@ module cge_tb;
   end
 
   longint tod_jump_ns;
+  int     tod_step_ns = 4;       // time of day per tod_clk cycle
+  real    tod_stretch_ns = 0.0;  // added once to the next tod_clk phase
 
+  // A stretched phase moves tod_clk against core_clk, as a phase step of the
+  // time source would
   initial begin
     real phase_ns;
     phase_ns = 0.3 + 0.113 * (plusarg_seed() % 29);
     tod_clk  = 1'b0;
     #(phase_ns);
-    forever #2.0 tod_clk = ~tod_clk;
+    forever begin
+      #(2.0 + tod_stretch_ns);
+      tod_stretch_ns = 0.0;
+      tod_clk = ~tod_clk;
+    end
   end
 
   // Time of day changes on the falling edge, away from its capture edge
   always @(negedge tod_clk) begin
-    tod_time <= tod_time + 48'd4 + 48'(tod_jump_ns);
+    tod_time <= tod_time + 48'(tod_step_ns) + 48'(tod_jump_ns);
     tod_jump_ns = 0;
   end
 
@@ -295,6 +303,9 @@ module cge_tb;
   bit     free_running;       // ToD reset held, no sample can load
   longint free_cycles;
   longint free_holds;
+  bit     pace_watch;         // log the cycles of jumps and holds
+  longint pace_jumps [$];
+  longint pace_holds [$];
 
   // BENCH STATE RESET
   function automatic void clear_tracking();
@@ -725,6 +736,8 @@ module cge_tb;
       if (stamp_now < stamp_previous) $display("INFO fab_stamp wrapped in cycle %0d", cycle);
       else if (delta > 1) stamp_jumps++;
       else if (delta == 0) stamp_holds++;
+      if (pace_watch && delta > 1) pace_jumps.push_back(cycle);
+      if (pace_watch && delta == 0) pace_holds.push_back(cycle);
       if (free_running) begin
         free_cycles++;
         if (delta == 0) free_holds++;
@@ -1360,8 +1373,34 @@ module cge_tb;
     $display("FIGURE one_bank_rate %0.3f", rate);
     if (rate < 0.49) fail("one bank takes fewer than one sample every two cycles");
     queue_fill();
+    queue_offsets();
     drain_and_sweep();
     finish_checks();
+  endtask
+
+  // LANES INTO A PART-FILLED QUEUE
+  // A queue that took one to three samples in one cycle takes two to four
+  // lanes in the next, before its first dispatch. Every lane carries a pair of
+  // its own, seen twice, so a lane written into the wrong entry shows in the
+  // final words.
+  task automatic queue_offsets();
+    int counts [6][2] = '{'{1, 2}, '{1, 3}, '{1, 4}, '{2, 3}, '{2, 4}, '{3, 4}};
+    for (int pass = 0; pass < 2; pass++)
+      foreach (counts[pattern])
+        for (int bank = 0; bank < 4; bank++)
+          for (int slice = 0; slice < 4; slice++) begin
+            for (int step = 0; step < 2; step++) begin
+              for (int lane = 0; lane < counts[pattern][step]; lane++) begin
+                int source = bank + 4 * (4 * step + lane);
+                int group = 8 * slice + pattern;
+                tap(lane, source, group, 400 + random_below(1200));
+              end
+              random_credit_cycle(30);
+              tick();
+            end
+            tick();
+          end
+    config_settle();
   endtask
 
   // QUEUE FILL ON EVERY BANK OF EVERY SLICE
@@ -1566,6 +1605,10 @@ module cge_tb;
     longint      current;
     int          done_position;
     int          revisits [3] = '{0, 0, 0};
+    stale_pair_t edge_pairs [$];
+    longint      edge_epoch;
+    int          edge_done = -1;
+    longint      mask;
 
     startup(48'h0000_2000_0000 + 48'(random32() % 100000));
     config_write(0, ADDR_EPOCH_SHIFT, 8);
@@ -1586,8 +1629,15 @@ module cge_tb;
       end
     last_epoch = base_epoch + 6 + 17 + 1;
 
+    // Pairs tapped in the last cycles of the last epoch of a half are written
+    // after the next half has begun, and come back 16 epochs later
+    edge_epoch = base_epoch;
+    while (edge_epoch % 8 != 7) edge_epoch++;
+    if (last_epoch < edge_epoch + 8 + 16) last_epoch = edge_epoch + 8 + 16;
+
     // Walk the epochs, acting in the first cycle, the middle and the last cycle of each
     while (epoch_now() < base_epoch) tick();
+    mask = (longint'(1) << model.epoch_shift) - 1;
     current = -1;
     done_position = -1;
     while (epoch_now() <= last_epoch) begin
@@ -1619,6 +1669,25 @@ module cge_tb;
       end
       issue_queued_taps();
 
+      // Epoch edge pairs, sources 0 and 37 to 39 for banks 0 to 3
+      if ((current == edge_epoch || current == edge_epoch + 8) &&
+          (local_now & mask) >= mask - 13) begin
+        while (first_free_lane() >= 0 && edge_pairs.size() < 128) begin
+          int index = edge_pairs.size();
+          int bank = (index / 4) % 4;
+          int source = (bank == 0) ? 0 : 36 + bank;
+          int group = 8 * (index % 4) + (index / 16) % 8;
+          tap(first_free_lane(), source, group, pair_delay(source, group));
+          edge_pairs.push_back('{source: source, group: group, prime_epoch: current, revisit_epoch: current + 16,
+                                 position: 1});
+        end
+      end
+      foreach (edge_pairs[index])
+        if (current == edge_pairs[index].revisit_epoch && position == 1 && position > edge_done)
+          queued_taps.push_back('{due: cycle, source: edge_pairs[index].source, group: edge_pairs[index].group,
+                                  delay: 0});
+      edge_done = position;
+
       // Light background on other pairs
       if (first_free_lane() >= 0 && random_below(6) == 0) begin
         int source = 40 + random_below(23);
@@ -1634,6 +1703,7 @@ module cge_tb;
     end
     $display("INFO revisits in the first cycle of an epoch %0d, in the middle %0d, in the last cycle %0d", revisits[0],
              revisits[1], revisits[2]);
+    $display("INFO %0d pairs tapped at the end of epochs %0d and %0d", edge_pairs.size(), edge_epoch, edge_epoch + 8);
     if (revisits[0] + revisits[1] + revisits[2] != pairs.size()) fail("stale test: some revisits were not made");
     drain_and_sweep();
     finish_checks();
@@ -1760,6 +1830,14 @@ module cge_tb;
         config_write(target, address, 32'hFFFF_FFFF);
         config_read(target, address);
       end
+
+    // Address 0x02 with data that EPOCH_SHIFT would take, at other targets and in a read
+    for (int target = 1; target <= 7; target++) begin
+      config_write(target, ADDR_EPOCH_SHIFT, 32'd20);
+      config_read(0, ADDR_EPOCH_SHIFT);
+    end
+    config_access(1'b0, 0, ADDR_EPOCH_SHIFT, 32'd24);
+    config_read(0, ADDR_EPOCH_SHIFT);
     foreach (absent[index]) begin
       config_write(0, absent[index], 32'hFFFF_FFFF);
       config_read(0, absent[index]);
@@ -2307,8 +2385,82 @@ module cge_tb;
         fail($sformatf("local time did not return to time of day after the ToD reset (%0d ns, was %0d ns)",
                        offset_after, offset_before));
     end
+    sample_pace();
     drain_and_sweep();
     finish_checks();
+  endtask
+
+  // TOD SAMPLE PACE AND SLEW
+  // A new sample waits until ack has risen and fallen through the two-flop
+  // synchronizers, so samples are at least six tod_clk cycles apart. With the
+  // time of day running fast every sample is ahead and shows as a jump, which
+  // gives the pace. Stepped back, every sample must skip exactly one advance.
+  // Each of nine rounds first stretches one tod_clk phase by a core period,
+  // so that the samples move by a cycle against the advance pattern and some
+  // land in the cycle without an advance.
+  task automatic sample_pace();
+    int     least = int'(24.0 / plusarg_period()) - 1;
+    longint shortest = -1;
+    longint longest = 0;
+    longint limit;
+    int     regular = -1;
+    int     skips = 0;
+
+    tod_step_ns = 5;
+    time_grace_until = cycle + 100;
+    idle(80);
+    pace_jumps.delete();
+    pace_holds.delete();
+    pace_watch = 1;
+    idle(540);
+    pace_watch = 0;
+    tod_step_ns = 4;
+
+    // Pace and the advance pattern
+    for (int index = 1; index < pace_jumps.size(); index++) begin
+      longint gap = pace_jumps[index] - pace_jumps[index - 1];
+      if (shortest < 0 || gap < shortest) shortest = gap;
+      if (gap > longest) longest = gap;
+    end
+    $display("INFO ToD samples %0d to %0d cycles apart, %0d jumps", shortest, longest, pace_jumps.size());
+    if (pace_jumps.size() < 12) fail($sformatf("%0d jumps in 540 cycles of a fast time of day", pace_jumps.size()));
+    if (shortest >= 0 && shortest < least)
+      fail($sformatf("ToD samples %0d cycles apart, the handshake takes at least %0d", shortest, least));
+    foreach (pace_holds[index]) begin
+      if (regular < 0) regular = int'(pace_holds[index] % 9);
+      else if (pace_holds[index] % 9 != regular)
+        fail($sformatf("local time held in cycle %0d, out of its one-in-nine pattern", pace_holds[index]));
+    end
+    if (regular < 0) fail("local time never held under a fast time of day");
+    limit = longest + 2;
+
+    // Stepped back, a skip for every sample
+    tod_jump_ns = -100;
+    time_grace_until = cycle + 9 * 7 * limit + 300;
+    for (int round = 0; round < 9; round++) begin
+      longint previous;
+      tod_stretch_ns = plusarg_period();
+      idle(2 * int'(limit));
+      pace_holds.delete();
+      pace_watch = 1;
+      previous = cycle;
+      idle(5 * int'(limit));
+      pace_watch = 0;
+      foreach (pace_holds[index]) begin
+        if (pace_holds[index] % 9 == regular) continue;
+        if (pace_holds[index] - previous > limit)
+          fail($sformatf("ToD round %0d: no skip from cycle %0d to %0d, samples come every %0d cycles at most", round,
+                         previous, pace_holds[index], longest));
+        previous = pace_holds[index];
+        skips++;
+      end
+      if (cycle - previous > limit)
+        fail($sformatf("ToD round %0d: no skip from cycle %0d to %0d, samples come every %0d cycles at most", round,
+                       previous, cycle, longest));
+    end
+    $display("INFO %0d skips behind the time of day", skips);
+    tod_jump_ns = local_now - longint'(tod_now);
+    idle(120);
   endtask
 
   // MAIN
@@ -2387,6 +2539,7 @@ module cge_tb;
     free_running = 0;
     free_cycles = 0;
     free_holds = 0;
+    pace_watch = 0;
     special_percent = 0;
     for (int source = 0; source < device_count; source++) begin
       sender_word[source] = '0;
@@ -2401,7 +2554,8 @@ module cge_tb;
     model_self_check();
 
     // Watchdog at about one and a half times the cycles of a passing run
-    if (test_name inside {"workload", "resets", "banks"}) cycle_limit = 10000;
+    if (test_name inside {"workload", "banks"}) cycle_limit = 10000;
+    else if (test_name == "resets") cycle_limit = 14000;
     else if (test_name == "core_reset") cycle_limit = 15000;
     else if (test_name == "stale") cycle_limit = 42000;
     else if (test_name == "init_read") cycle_limit = 16000;
