@@ -23,7 +23,8 @@ Top ports
    * - ``core_rst_n``
      - in
      - north centre
-     - core reset, active low, asynchronous
+     - core reset, active low, asynchronous, held low for at least four
+       ``core_clk`` cycles
    * - ``tod_clk``
      - in
      - west
@@ -31,7 +32,8 @@ Top ports
    * - ``tod_rst_n``
      - in
      - west
-     - time-domain reset, active low, asynchronous
+     - time-domain reset, active low, asynchronous, held low for at least
+       four ``tod_clk`` cycles
    * - ``tod_time[47:0]``
      - in
      - west
@@ -421,7 +423,12 @@ Requests that meet
    * - ``core_rst_n`` asserted in mid-traffic
      - within three cycles ``fab_cout_valid``, ``qm_scale_valid``,
        ``qm_credit_ready`` and ``fab_stamp_valid`` are low and stay low while
-       reset lasts. Samples and beats in flight are lost
+       reset lasts. Samples and beats in flight are lost. A shorter pulse
+       than four cycles is outside the interface, because each slice
+       registers the top's synchronized reset once more: after a one-cycle
+       pulse a gradient still in a slice's output register reaches the top
+       after the top has left reset, and its word leaves as a kind 1 beat
+       during init
    * - first cycles after ``core_rst_n`` rises
      - init runs. Taps are dropped (and counted from the third cycle on, when
        the synchronized reset has been released), incoming beats other than

@@ -453,6 +453,15 @@ channels to the four slice clock pins, with the near slices delayed to match
 the far ones, and the centre's tree is balanced to each slice's internal
 insertion delay. ``tod_clk`` has a small tree in the west strip.
 
+The tree builder gives macros a tree of their own and would clock the
+memories well ahead of the registers around them, which costs hold buffers on
+every memory input. The memories' clock pins are therefore taken off the net
+while the tree is built and then joined to the nearest leaf of the register
+tree, never behind a clock gate. The slices stay on the tree as macros, and
+their timing views give the builder each slice's internal insertion delay to
+balance against. Clock buffers are LVT ``BUFx4`` to ``BUFx12f``, estimated
+with M5 wire.
+
 Each slice has M1 and M2 rails and M4 and M5 straps, joining its banks' M4
 supply pins, with supply pins on M5. The top adds M6 and M7 straps and an M8
 and M9 mesh, fed at its pins on the top layer. The 3% static drop is split into
