@@ -199,13 +199,16 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/final.odb $(SLICE_DIR)/stamps/abstract
 	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=fast CLOCK_TREE_BUILT=1,abstract_fast)
 
 # PICTURES
-images: runs/top_placed.png runs/slice_placed.png
+images: runs/top_placed.png runs/slice_placed.png runs/top_routed.png runs/slice_routed.png
+
+runs/%_routed.png: $(BUILD)/cge_%/final.gds flow/scripts/routed_image.py
+	GDS_FILE=$< IMAGE=$@ IMAGE_WIDTH=$(image_width_$*) $(KLAYOUT) -b -r flow/scripts/routed_image.py
 
 $(eval $(call stamp_rule,$(SLICE_DIR),slice,,image))
 $(eval $(call stamp_rule,$(TOP_DIR),top,,image))
 
 image_width_top   = 1200
-image_width_slice = 800
+image_width_slice = 700
 
 runs/%_placed.png: $(BUILD)/cge_%/placed.odb $(BUILD)/cge_%/stamps/image $(SLICE_DIR)/cge_slice.lef
 	mkdir -p $(BUILD)/cge_$*/images

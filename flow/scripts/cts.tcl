@@ -20,6 +20,19 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock pins held off the tree: [llength $memory_pins]"
 
+# SLICE CLOCK PINS
+# The slices would join the macro tree too, with the register tree delayed to
+# their internal insertion and the clock gates left early. Their pins are
+# fed by a trunk of their own after the build instead.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cge_slice"} {
+    set iterm [$inst findITerm core_clk]
+    lappend slice_pins $iterm
+    $iterm disconnect
+  }
+}
+
 # SPARE FLOPS
 # A dont_touch flop stops the tree builder, so the spares are released for
 # the build. Their clock pins are tied low and stay off the tree.
@@ -110,6 +123,173 @@ foreach entry $memory_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# SLICE CLOCK TRUNK
+# Each slice pin gets a buffer beside it, fed by a buffer at the clock port,
+# so that the four pins see about the same latency. The slices' registers
+# then lag their pins by the insertion delay in their timing views, and the
+# top's registers are matched to them: the nearer slices get delay buffers
+# up to the latest pin, and then either the pins or the register tree's root
+# get delay buffers until a slice's registers meet the top's mean.
+proc place_buffer {name master_name net_in net_out x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net_in
+  [$inst findITerm Y] connect $net_out
+  return $inst
+}
+
+proc mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_slice* $name] || [string match spare_g* $name]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) == Inf} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+proc pin_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+if {$level eq "top"} {
+  set port_net [[$block findBTerm core_clk] getNet]
+  lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+  foreach iterm $slice_pins {
+    set slice [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set trunk_net [odb::dbNet_create $block clock_trunk_$slice]
+    set pin_net [odb::dbNet_create $block clock_pin_$slice]
+    $trunk_net setSigType CLOCK
+    $pin_net setSigType CLOCK
+    place_buffer clock_trunk_root_$slice BUFx16f_ASAP7_75t_L $port_net $trunk_net $port_x [expr {$port_y - round(3.0 * $dbu)}]
+
+    # Repeaters every 80 um along the path down from the port and across to
+    # the pin. One that falls on a slice is legalized to the nearest rows.
+    set drop [expr {abs($port_y - $pin_y)}]
+    set length [expr {$drop + abs($port_x - $pin_x)}]
+    set step [expr {round(80.0 * $dbu)}]
+    set index 0
+    for {set distance $step} {$distance < $length - $step / 4} {incr distance $step} {
+      if {$distance <= $drop} {
+        set x $port_x
+        set y [expr {$port_y - $distance}]
+      } else {
+        set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($distance - $drop)}]
+        set y $pin_y
+      }
+      set next_net [odb::dbNet_create $block clock_trunk_${slice}_$index]
+      $next_net setSigType CLOCK
+      place_buffer clock_trunk_repeater_${slice}_$index BUFx12f_ASAP7_75t_L $trunk_net $next_net $x $y
+      set trunk_net $next_net
+      incr index
+    }
+    place_buffer clock_trunk_pin_$slice BUFx12f_ASAP7_75t_L $trunk_net $pin_net $pin_x $pin_y
+    $iterm connect $pin_net
+  }
+  detailed_placement
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+
+  # Insertion delay midway between the view's shortest and longest
+  set view [open $::env(SLICE_DIR)/cge_slice_slow.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\).*?max_clock_tree_path;.*?values\("([0-9.]+)"\)} \
+      $text -> shortest longest]} {
+    error "no clock tree paths in the slice's slow view"
+  }
+  set insertion [expr {($shortest + $longest) / 2}]
+
+  proc delay_pin {slice count} {
+    set x [lindex [[[ord::get_db_block] findInst clock_trunk_pin_$slice] getLocation] 0]
+    set y [lindex [[[ord::get_db_block] findInst clock_trunk_pin_$slice] getLocation] 1]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set index 0} {$index < $count} {incr index} {
+      set net [[[[ord::get_db_block] findInst clock_trunk_pin_$slice] findITerm A] getNet]
+      insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins clock_trunk_pin_$slice/A] \
+        -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_delay_$slice -net_name clock_delay_$slice
+    }
+    estimate_parasitics -placement
+  }
+
+  proc slice_arrivals {} {
+    global slice_pins
+    set times {}
+    foreach iterm $slice_pins {
+      set slice [[$iterm getInst] getName]
+      dict set times $slice [pin_arrival $slice/core_clk]
+    }
+    return $times
+  }
+
+  # Nearer slices up to the latest pin, a delay buffer (about 27 ps at SS)
+  # at a time, to within half a buffer
+  set target [tcl::mathfunc::max {*}[dict values [slice_arrivals]]]
+  for {set round 0} {$round < 12} {incr round} {
+    set early {}
+    dict for {slice time} [slice_arrivals] {
+      if {$time < $target - 13.0} {
+        lappend early $slice
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach slice $early {
+      delay_pin $slice 1
+    }
+  }
+
+  # Slices' registers against the top's
+  for {set round 0} {$round < 16} {incr round} {
+    set times [slice_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    set registers [mean_register_arrival]
+    set lag [expr {$registers - ($latest + $insertion)}]
+    puts [format "round %d: slice pins up to %.1f ps, slice registers %.1f ps, top registers %.1f ps" \
+      $round $latest [expr {$latest + $insertion}] $registers]
+    if {abs($lag) <= 13.0} {
+      break
+    }
+    if {$lag > 0} {
+      dict for {slice time} $times {
+        delay_pin $slice 1
+      }
+    } else {
+      set roots {}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_trunk_root_* [[$iterm getInst] getName]]} {
+          lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      lassign [[$block findBTerm core_clk] getFirstPinLocation] found x y
+      insert_buffer -net [get_nets [$port_net getName]] -load_pins $roots -buffer_cell BUFx12f_ASAP7_75t_L \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]] \
+        -buffer_name clock_root_delay -net_name clock_root_delay
+      set port_net [[$block findBTerm core_clk] getNet]
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "slice clock trunk: pins %s, slice insertion %.1f ps, top registers %.1f ps" \
+    [slice_arrivals] $insertion [mean_register_arrival]]
+}
+
 # PORT BUDGETS
 # The budgets count from the registers' mean clock arrival, which the built
 # tree has now moved.
@@ -130,7 +310,12 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # HOLD REPAIR
 # Both modes at once, with the scan ports free, so that shift paths are
 # repaired too. The margin covers flat timing's worse hold inside a block.
-repair_timing -hold -hold_margin 10
+# A repair that runs out of buffers (RSZ-0060) leaves its misses to the
+# routed timing rather than ending the run.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 60} message]} {
+  puts "hold repair stopped: $message"
+}
+
 
 detailed_placement -max_displacement {20 10}
 check_placement -verbose

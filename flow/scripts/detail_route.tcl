@@ -17,8 +17,9 @@ connect_supplies
 
 # DETAILED ROUTE
 set top_layer [expr {$level eq "slice" ? "M5" : "M7"}]
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1 -drc_report_iter_step 10
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 10
 check_antennas -report_file $reports/antennas.rpt
 
 write_db $::env(STAGE_OUT)

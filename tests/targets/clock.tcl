@@ -31,6 +31,8 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Extraction fills OpenROAD's database only. The timer sees no wire until
+  # the SPEF is read back.
   set spef_file $::env(WORK_DIR)/cge_${target_level}_$corner.spef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef_file
@@ -41,6 +43,12 @@ if {$routed} {
   set parasitics "placement estimate"
 }
 set_propagated_clock [all_clocks]
+
+# TIMING GRAPH
+# get_property reads arrivals from the timer's graph without building it.
+# estimate_parasitics builds the graph, extraction and read_spef do not, and
+# the first arrival query then crashes OpenROAD. One search builds it here.
+sta::worst_slack_cmd max
 
 # CLOCK TREE
 # A tree is taken as built once the clock port drives at most a few buffers
@@ -56,6 +64,9 @@ if {!$tree_built} {
 # active edge, as sign-off takes it. Spare flops are held by a tie cell and
 # reach no clock.
 proc arrival {pin {edge rise}} {
+  if {[llength [$pin vertices]] == 0} {
+    return ""
+  }
   set late [get_property $pin arrival_max_$edge]
   set early [get_property $pin arrival_min_$edge]
   if {![string is double -strict $late] || ![string is double -strict $early] ||
