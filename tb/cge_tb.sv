@@ -113,14 +113,17 @@ module cge_tb;
       #(2.0 + tod_stretch_ns);
       tod_stretch_ns = 0.0;
       tod_clk = ~tod_clk;
+      if (!tod_clk) advance_tod();
     end
   end
 
-  // Time of day changes on the falling edge, away from its capture edge
-  always @(negedge tod_clk) begin
+  // Time of day changes on the falling edge, away from its capture edge. The
+  // clock loop calls this, as an event control on negedge tod_clk would also
+  // take the first assignment of tod_clk, from a power-up value of one.
+  function automatic void advance_tod();
     tod_time <= tod_time + 48'(tod_step_ns) + 48'(tod_jump_ns);
     tod_jump_ns = 0;
-  end
+  endfunction
 
   // RANDOM NUMBERS
   function automatic int unsigned random32();
@@ -185,7 +188,8 @@ module cge_tb;
 
   phase_e phase;
   int     sync_delay;      // cycles from the reset pin to the top's registers, 0 with scan_mode
-  longint assert_cycle;
+  longint assert_cycle;    // cycle in which core_rst_n fell, 0 at power-up
+  bit     power_up;        // reset held since power-up, with no traffic before it
   longint release_cycle;
   longint run_cycle;
   int     init_cycles_seen;
@@ -704,6 +708,12 @@ module cge_tb;
     check_word(int'(beat.device), beat.word, what);
   endfunction
 
+  // The first cycles of a reset still carry the traffic before it. At
+  // power-up there is none, and the outputs are undefined until reset acts.
+  function automatic bit reset_window();
+    return phase == PH_RESET && !power_up && cycle < assert_cycle + 3;
+  endfunction
+
   function automatic void check_reset_outputs();
     if (phase == PH_RESET && cycle >= assert_cycle + 3) begin
       if (cout_valid_now || scale_valid_now || ready_now || stamp_valid_now)
@@ -787,8 +797,9 @@ module cge_tb;
   function automatic void check_cout();
     logic [63:0] credit_data;
     beat_t beat = cout_data_now;
-    bit window = (phase == PH_RESET) && (cycle < assert_cycle + 3);
+    bit window = reset_window();
 
+    if (phase == PH_RESET && power_up) return;
     if (cout_valid_now && beat.kind != KIND_CONFIG && beat.device == trace_word)
       $display("TRACE %0d beat kind %0d word %h", cycle, beat.kind, beat.word);
     if (cout_valid_now) begin
@@ -829,7 +840,7 @@ module cge_tb;
   endfunction
 
   function automatic void check_scale();
-    bit window = (phase == PH_RESET) && (cycle < assert_cycle + 3);
+    bit window = reset_window();
     if ((phase == PH_RESET && !window) || phase == PH_INIT) return;
     if (scale_valid_now) begin
       if (scale_expected.size() == 0) begin
@@ -938,6 +949,7 @@ module cge_tb;
     core_rst_n   = 1'b0;
     phase        = PH_RESET;
     assert_cycle = cycle;
+    power_up     = 0;
   endfunction
 
   function automatic void core_release();
@@ -964,7 +976,8 @@ module cge_tb;
   task automatic startup(logic [47:0] tod_start);
     tod_time <= tod_start;
     phase = PH_RESET;
-    assert_cycle = 1;
+    assert_cycle = 0;
+    power_up = 1;
     idle(6);
     tod_rst_n = 1'b1;
     idle(3);
@@ -2497,7 +2510,8 @@ module cge_tb;
     cycle_limit = 6000;
     phase = PH_RESET;
     sync_delay = 2;
-    assert_cycle = 1;
+    assert_cycle = 0;
+    power_up = 1;
     release_cycle = 0;
     run_cycle = 0;
     init_cycles_seen = 0;
