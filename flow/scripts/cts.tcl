@@ -317,7 +317,10 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 60} message]
 }
 
 
-detailed_placement -max_displacement {20 10}
+# The top's four thousand hold buffers crowd the centre, and some travel
+# further than the slice's.
+set displacement [expr {$level eq "top" ? {60 30} : {20 10}}]
+detailed_placement -max_displacement $displacement
 check_placement -verbose
 connect_supplies
 report_design_area

@@ -8,12 +8,21 @@ set top_layer [expr {$level eq "slice" ? "M5" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_wire_rc -clock -layer M5
 
-# M2 keeps the platform's 25% reserve for pin access, and the layers above
-# give up 15%. At 25% on every layer the slice's global route still
+# M2 keeps the platform's 25% reserve for pin access, and the slice's layers
+# above give up 15%. At 25% on every layer the slice's global route still
 # overflowed by 409 after ten extra rounds, mostly on M3 at the banks' pin
 # edges and between the pipes.
 set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3-$top_layer 0.15
+if {$level eq "slice"} {
+  set_global_routing_layer_adjustment M3-M5 0.15
+} else {
+  # Every signal between a far slice and the centre crosses the near slice on
+  # M6, and with 15% held back there the route ended 1,195 over, all above
+  # slices 1 and 2. Above the slices M6 and M7 carry through-routes alone,
+  # so they keep no reserve, and the layers below keep 10%.
+  set_global_routing_layer_adjustment M3-M5 0.10
+  set_global_routing_layer_adjustment M6-M7 0.0
+}
 
 # CLOCK NET RULES
 # The tree's double-spacing rule on its root nets cost the router a round of
@@ -38,7 +47,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
-detailed_placement -max_displacement {20 10}
+detailed_placement -max_displacement [expr {$level eq "top" ? {60 30} : {20 10}}]
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose
 
