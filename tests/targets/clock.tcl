@@ -170,7 +170,8 @@ if {[llength $own] == 0} {
 if {$target_level eq "slice"} {
   set ports [spread [port_registers [functional [all_inputs -no_clocks]] [functional [all_outputs]]]]
   set channel [open $::env(PORTS_FILE) w]
-  puts $channel [list corner $corner tree_built $tree_built parasitics $parasitics ports $ports]
+  puts $channel [list corner $corner database [file normalize $::env(TARGET_DB)] \
+    tree_built $tree_built parasitics $parasitics ports $ports]
   close $channel
   if {[llength $ports] > 0} {
     puts "slice port registers: [range_text $ports]"
@@ -198,6 +199,11 @@ if {$target_level eq "top"} {
     if {![dict exists $slice_ports ports] || [llength [dict get $slice_ports ports]] == 0
         || [dict get $slice_ports corner] ne $corner} {
       report 0 $key "not measured (no slice port registers at $corner in $::env(PORTS_FILE))"
+      continue
+    }
+    set slice_db [file normalize $::env(SLICE_DB)]
+    if {![dict exists $slice_ports database] || [dict get $slice_ports database] ne $slice_db} {
+      report 0 $key "not measured (slice port registers in $::env(PORTS_FILE) are not from $slice_db)"
       continue
     }
     set pin_arrival [arrival [get_pins $instance/core_clk]]

@@ -54,8 +54,9 @@ slice() {
   done
 }
 
-# The slice's port registers are measured again only when the slice
-# database or the script is newer than the last measurement.
+# The slice's port registers are measured again when the slice database or
+# the script is newer than the last measurement, or when that measurement
+# was taken on another slice database.
 top() {
   have_db targets_top "$top_db" || return
   session layout_top tests/targets/layout.tcl TARGET_LEVEL=top TARGET_DB="$top_db"
@@ -63,13 +64,14 @@ top() {
   have_db targets_top "$slice_db" || slice_found=0
   for corner in $corners; do
     ports=$work/slice_ports_$corner.txt
-    if [ $slice_found = 1 ] && ! { [ "$ports" -nt "$slice_db" ] && [ "$ports" -nt tests/targets/clock.tcl ]; }; then
+    if [ $slice_found = 1 ] && ! { [ "$ports" -nt "$slice_db" ] && [ "$ports" -nt tests/targets/clock.tcl ] &&
+        grep -qF "database $(realpath -m "$slice_db") " "$ports"; }; then
       rm -f "$ports"
       quiet=1 session clock_slice_$corner tests/targets/clock.tcl TARGET_LEVEL=slice \
         TARGET_DB="$slice_db" CORNER=$corner PORTS_FILE="$ports"
     fi
     session clock_top_$corner tests/targets/clock.tcl TARGET_LEVEL=top TARGET_DB="$top_db" \
-      CORNER=$corner PORTS_FILE="$ports"
+      CORNER=$corner PORTS_FILE="$ports" SLICE_DB="$slice_db"
   done
 }
 
