@@ -978,7 +978,9 @@ module cge_tb;
     phase = PH_RESET;
     assert_cycle = 0;
     power_up = 1;
-    idle(6);
+    // The interface asks for tod_rst_n low for at least four tod_clk cycles
+    // (16 ns): 20 core cycles are 17.8 ns.
+    idle(20);
     tod_rst_n = 1'b1;
     idle(3);
     core_release();
