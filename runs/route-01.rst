@@ -37,7 +37,8 @@ Detailed routing then took 46 minutes and 33 rounds to reach no violation.
      - 0 after 33 rounds
      - router 0, DRC 0 judged (18,127 markers in stock-block rules)
    * - setup at SS, func
-     - -36.2 ps (scan ports free)
+     - -36.2 ps (scan ports free, extraction timed in the same session,
+       which ``eco-01`` found undercounts)
      - -43.4 ps, 343 of 8,844 endpoints, TNS -3.92 ns
    * - hold at FF
      - -32.7 ps (scan ports free)

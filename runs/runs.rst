@@ -65,6 +65,38 @@ Runs
      - not routed
      - not routed
      - 462.0 x 92.6 um
+   * - ``route-01``
+     - 043533b
+     - slice
+     - GDS, sign-off
+     - -43.4 ps
+     - -3.92 ns
+     - +5.7 ps
+     - 0
+     - 0 (router), 0 judged
+     - 90.2 x 90.2 um
+   * - ``route-02``
+     - c0b52c6
+     - top
+     - GDS (route stopped), sign-off
+     - -93.6 ps
+     - -5.14 ns
+     - -13.3 ps
+     - 0
+     - 8,724 (router), 114 shorts
+     - 462.0 x 92.6 um
+   * - ``eco-01``
+     - b5dd801 work tree
+     - slice
+     - repair on the routed slice, route failed
+     - -43.4 ps before
+     - -3.92 ns before
+     - +5.7 ps before
+     - none
+     - 504,803 after one round
+     - 90.2 x 90.2 um
 
-Timing is at SS with placement parasitics and ideal clocks, scan ports held
-as in sign-off. Hold with ideal clocks says little before the tree is built.
+Timing of the place runs is at SS with placement parasitics and ideal
+clocks, scan ports held as in sign-off. Hold with ideal clocks says little
+before the tree is built. Timing of the route runs is sign-off's, setup at
+SS in func and hold at FF.

@@ -16,3 +16,21 @@ cge_slice,setup_slack_ns,-0.043406
 cge_slice,synth_cells,23626
 cge_slice,timed_endpoints,17766
 cge_slice,wire_length_um,258682
+cge_top,bench_cycles,4788
+cge_top,bench_gradient_latency,15
+cge_top,bench_one_bank_rate,0.5
+cge_top,bench_scale_rate,0.25
+cge_top,bench_spread_rate,1
+cge_top,cell_area_um2,3072.37
+cge_top,core_area_um2,41589.8
+cge_top,die_area_um2,42783
+cge_top,excepted_endpoints,1012
+cge_top,exceptions,7
+cge_top,hold_slack_ns,-0.013295
+cge_top,max_delays_ns,10.8888
+cge_top,period_ns,0.8888
+cge_top,power_mw,197.548
+cge_top,setup_slack_ns,-0.093625
+cge_top,synth_cells,15125
+cge_top,timed_endpoints,17510
+cge_top,wire_length_um,383237
