@@ -59,6 +59,12 @@ limit. It failed the clock skew between the top's interface registers and
 each slice's registers: 116.0 ps at SS against 30 ps. The top's own tree
 spreads from 360.7 to 476.7 ps over those registers.
 
+Flat timing of both routed levels (``make flat-timing``, slice and top
+netlists with sign-off's SPEF) read setup at SS in func -93.6 ps on 1,259
+endpoints and -72.3 ps on paths into slice 3, hold at FF -13.3 ps in func
+and -4.8 ps in shift, and -12.5 ps on paths into slice 0. Shift setup and
+every slow-corner hold passed.
+
 Sign-off's other misses are listed in ``signoff/pending``: 33 unread inputs
 (13 are the credit beat's reserved bits, 20 not yet identified), the
 slices' ``scan_in`` pins in equivalence, a reset crossing entry for shift
