@@ -318,7 +318,7 @@ signoff: all
 	mkdir -p $(SIGNOFF_DIR)
 	failed=""; \
 	for level in cge_slice cge_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml 2>&1 | tee $(SIGNOFF_DIR)/$$level.log; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) --record 2>&1 | tee $(SIGNOFF_DIR)/$$level.log; \
 	  tail -n 1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \

@@ -10,17 +10,43 @@ write_def $::env(BUILD_DIR)/final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(BUILD_DIR)/final.v
 
 # PARASITICS
+# The technology LEF gives the cuts no resistance, so they take the values
+# (ohms a cut) that sign-off's extraction uses. The parasitics are written and
+# read back for each corner: timed straight from extract_parasitics in the
+# same session, a driver's 14.4 fF net read as 1.5 fF (eco-01), which hid the
+# slew and setup misses that the written SPEF shows. Read back, the slice's
+# figures equalled sign-off's.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
+set spef $::env(BUILD_DIR)/final.spef
+write_spef $spef
+if {[llength $corners] == 1} {
+  read_spef $spef
+} else {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
 
 # SLACK
-set summary [open $reports/final_timing.rpt w]
-foreach corner $corners {
-  puts $summary [format "%-5s setup WNS %8.1f ps TNS %10.1f ps | hold WNS %7.1f ps TNS %8.1f ps (scan ports free)" \
-    $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+# First with the scan ports free, as the flow repaired, then in the
+# functional mode that sign-off times (scan_en and scan_mode held at 0).
+proc slack_lines {summary label} {
+  global corners
+  foreach corner $corners {
+    puts $summary [format "%-5s setup WNS %8.1f ps TNS %10.1f ps | hold WNS %7.1f ps TNS %8.1f ps (%s)" \
+      $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner] $label]
+  }
 }
+set summary [open $reports/final_timing.rpt w]
+slack_lines $summary "scan ports free"
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+slack_lines $summary "func: scan_en and scan_mode at 0"
 close $summary
 report_checks -path_delay max -group_path_count 10 -format end >> $reports/final_timing.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $reports/final_timing.rpt
+report_check_types -max_slew -max_capacitance -violators >> $reports/final_timing.rpt
 report_clock_skew >> $reports/final_timing.rpt

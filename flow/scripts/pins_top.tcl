@@ -12,8 +12,34 @@ proc port_names {patterns} {
   lmap port [get_ports $patterns] {get_full_name $port}
 }
 
-set_io_pin_constraint -region "bottom:$centre_from-$centre_to" \
-  -pin_names [port_names {fab_*}]
+# The pin placer put the 891 fabric pins on every M5 and M7 track at the
+# centre's west end (about 100 pins in 5 um), and the first top route left
+# 7,187 of its 7,248 violations in the 20 x 17 um there (route-02). They are
+# placed here instead, in name order and evenly over the centre's south edge
+# with 1 um kept at each end, alternately on M5 and M7 tracks, so that about
+# 12 pins share each micron. Sizes meet each layer's minimum area.
+set fab_pins [lsort -dictionary [port_names {fab_*}]]
+set fab_count [llength $fab_pins]
+set fab_from [expr {$centre_from + 1.0}]
+set fab_step [expr {($centre_to - 1.0 - $fab_from) / ($fab_count - 1)}]
+set fab_layers {
+  M5 {offset 0.012 pitch 0.048 size {0.024 0.084}}
+  M7 {offset 0.016 pitch 0.064 size {0.032 0.069}}
+}
+set k 0
+foreach pin $fab_pins {
+  set layer [expr {$k % 2 ? "M7" : "M5"}]
+  set grid [dict get $fab_layers $layer]
+  set offset [dict get $grid offset]
+  set pitch [dict get $grid pitch]
+  set size [dict get $grid size]
+  set x [expr {$fab_from + $k * $fab_step}]
+  set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+  place_pin -pin_name $pin -layer $layer -location [list $x [expr {[lindex $size 1] / 2}]] \
+    -pin_size $size -force_to_die_boundary
+  incr k
+}
+puts [format "Fabric pins: %d placed from x %.3f to %.3f um" $fab_count $fab_from [expr {$fab_from + ($fab_count - 1) * $fab_step}]]
 set_io_pin_constraint -region "top:$centre_from-$centre_to" \
   -pin_names [port_names {qm_* core_clk core_rst_n scan_*}]
 set_io_pin_constraint -region "left:*" \
