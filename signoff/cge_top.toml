@@ -34,13 +34,30 @@ lef = "build/flow/cge_slice/cge_slice.lef"
 gds = "build/flow/cge_slice/final.gds"
 lib = { slow = "build/flow/cge_slice/cge_slice_slow.lib", typical = "build/flow/cge_slice/cge_slice_typical.lib", fast = "build/flow/cge_slice/cge_slice_fast.lib" }
 
+# UNUSED BITS
+
+[[allow]]
+what = "unread_input"
+names = ["fab_hdr_data[43]", "fab_hdr_data[44]", "fab_hdr_data[45]", "fab_hdr_data[46]", "fab_hdr_data[47]", "fab_hdr_data[91]", "fab_hdr_data[92]", "fab_hdr_data[93]", "fab_hdr_data[94]", "fab_hdr_data[95]", "fab_hdr_data[139]", "fab_hdr_data[140]", "fab_hdr_data[141]", "fab_hdr_data[142]", "fab_hdr_data[143]", "fab_hdr_data[187]", "fab_hdr_data[188]", "fab_hdr_data[189]", "fab_hdr_data[190]", "fab_hdr_data[191]"]
+reason = "bits 47:43 of each header lane are reserved and the tap registers only the source device, port group and stamp"
+
+[[allow]]
+what = "unread_input"
+names = ["fab_cin_data[288]", "fab_cin_data[289]", "fab_cin_data[290]", "fab_cin_data[291]", "fab_cin_data[292]", "fab_cin_data[293]", "fab_cin_data[294]", "fab_cin_data[295]", "fab_cin_data[312]", "fab_cin_data[313]", "fab_cin_data[314]", "fab_cin_data[315]", "fab_cin_data[321]"]
+reason = "reserved bits of the incoming beat (321, and 315:312 and 295:288 in the configuration field), which the engine ignores"
+
+[[allow]]
+what = "constant_output"
+names = ["fab_cout_data[321]"]
+reason = "reserved bit of the outgoing beat, sent as 0"
+
 # SCAN
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement, while the RTL leaves scan_in unused and scan_out tied low"
+reason = "scan flops are swapped in and the chains stitched after placement, while the RTL leaves scan_in unused, ties the slices' scan_in pins low and ties scan_out low"
 
 # CROSSINGS
 

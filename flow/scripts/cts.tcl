@@ -198,7 +198,11 @@ if {$level eq "top"} {
     place_buffer clock_trunk_pin_$slice BUFx12f_ASAP7_75t_L $trunk_net $pin_net $pin_x $pin_y
     $iterm connect $pin_net
   }
-  detailed_placement
+
+  # The core_clk tree reaches from the time base in the west strip to the
+  # centre, and the builder can put a buffer over a slice, more than the
+  # default 500 sites from a free row.
+  detailed_placement -max_displacement {2000 100}
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   source $platform_dir/setRC.tcl

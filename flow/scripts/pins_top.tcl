@@ -40,8 +40,17 @@ foreach pin $fab_pins {
   incr k
 }
 puts [format "Fabric pins: %d placed from x %.3f to %.3f um" $fab_count $fab_from [expr {$fab_from + ($fab_count - 1) * $fab_step}]]
+
+# The clock port sits in the middle of the centre's north edge, so that the
+# trunks to the four slices are about equal in pairs. Left to the pin placer
+# it went to the centre's east end, and the tree builder then put buffers
+# over a slice, where they could not be legalized.
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set clock_x [expr {0.012 + round((($centre_from + $centre_to) / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_top - 0.042}]] \
+  -pin_size {0.024 0.084} -force_to_die_boundary
 set_io_pin_constraint -region "top:$centre_from-$centre_to" \
-  -pin_names [port_names {qm_* core_clk core_rst_n scan_*}]
+  -pin_names [port_names {qm_* core_rst_n scan_*}]
 set_io_pin_constraint -region "left:*" \
   -pin_names [port_names {tod_*}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
