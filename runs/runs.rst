@@ -85,6 +85,26 @@ Runs
      - 0
      - 8,724 (router), 114 shorts
      - 462.0 x 92.6 um
+   * - ``route-03``
+     - 8cfa548
+     - slice
+     - GDS, sign-off (rebuilt from an empty build)
+     - -43.4 ps
+     - -3.92 ns
+     - +5.7 ps
+     - 0
+     - 0 (router), 0 judged
+     - 90.2 x 90.2 um
+   * - ``route-03``
+     - 6cfb749
+     - top
+     - GDS (16 route rounds), sign-off
+     - -103.7 ps
+     - -5.57 ns
+     - -11.6 ps
+     - 0
+     - 479 (router), 68 judged, 56 shorts
+     - 462.0 x 92.6 um
    * - ``eco-01``
      - b5dd801 work tree
      - slice
@@ -94,6 +114,16 @@ Runs
      - +5.7 ps before
      - none
      - 504,803 after one round
+     - 90.2 x 90.2 um
+   * - ``eco-02``
+     - 8cfa548 work tree
+     - slice
+     - repair on the routed slice, full reroute, not finished
+     - -43.4 ps before
+     - -3.92 ns before
+     - +5.7 ps before
+     - none
+     - 144 after 21 rounds, still routing
      - 90.2 x 90.2 um
 
 Timing of the place runs is at SS with placement parasitics and ideal

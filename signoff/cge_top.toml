@@ -54,10 +54,10 @@ reason = "reserved bit of the outgoing beat, sent as 0"
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_slice0/scan_in[0]" = 0, "u_slice0/scan_in[1]" = 0, "u_slice0/scan_in[2]" = 0, "u_slice0/scan_in[3]" = 0, "u_slice1/scan_in[0]" = 0, "u_slice1/scan_in[1]" = 0, "u_slice1/scan_in[2]" = 0, "u_slice1/scan_in[3]" = 0, "u_slice2/scan_in[0]" = 0, "u_slice2/scan_in[1]" = 0, "u_slice2/scan_in[2]" = 0, "u_slice2/scan_in[3]" = 0, "u_slice3/scan_in[0]" = 0, "u_slice3/scan_in[1]" = 0, "u_slice3/scan_in[2]" = 0, "u_slice3/scan_in[3]" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement, while the RTL leaves scan_in unused, ties the slices' scan_in pins low and ties scan_out low"
+reason = "scan flops are swapped in and the chains stitched after placement, while the RTL leaves scan_in unused and ties scan_out low. The RTL ties the slices' scan_in pins low, and the layout drives them from the top's chains; with scan_en low a slice ignores them, so they are held at the RTL's 0 for the comparison"
 
 # CROSSINGS
 
@@ -77,14 +77,11 @@ from = ["u_time.u_tod.held_time"]
 gated_by = ["u_time.u_req_sync.*"]
 reason = "held ToD sample, which changes only while req and ack are both low and is loaded on core_clk behind the synchronized req"
 
+# Sign-off searches only the functional mode for crossings, since shift only
+# shifts the chains. The reset bypass under scan_mode therefore has no entry,
+# and a shift-mode entry for it matched nothing (route-04).
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "tod_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken by a cge_reset_sync in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "tod_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets straight to the registers and holds them still while it shifts"

@@ -2,11 +2,12 @@ source [file join [file dirname [info script]] open.tcl]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
-# NOT IN THE FLOW YET. Run once by hand on the routed slice (runs/eco-01.rst):
-# the timing and repair worked, but the incremental detailed route did not
-# keep the existing wires and ended its first round with 504,803 violations.
-# The next version destroys every wire, keeps the incremental guides and
-# routes in full.
+# eco-01 ran an earlier version by hand on the routed slice: the timing and
+# repair worked, but destroying only the touched nets' wires left the
+# incremental detailed route to assign tracks for the whole design, which
+# ended its first round with 504,803 violations. This version destroys every
+# signal wire after the repair, keeps the incremental global route's guides,
+# and routes the whole block again from them, in one pass.
 
 # EXTRACTION
 # The technology LEF gives the cuts no resistance, so they take the values
@@ -50,7 +51,7 @@ set slew_margin 15
 set cap_margin 10
 set setup_margin 15
 set hold_margin 10
-set passes 2
+set passes 1
 
 proc slack_line {label} {
   global corners
@@ -67,10 +68,6 @@ proc slack_line {label} {
 set fill_masters [concat {*}[lmap vt {L R SL} {
   lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $name _ASAP7_75t_$vt }
 }]]
-
-proc net_pin_list {net} {
-  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-}
 
 proc scan_held {script} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -91,17 +88,20 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   # routing, since decap placed after it can break spacing to the wires.
   remove_fillers
 
-  # What each cell is and where, and which pins each net joins, to find
-  # what the repair changed
+  # Each cell's master and place, to count what the repair changed
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  set net_pins [dict create]
-  foreach net [$block getNets] {
-    dict set net_pins [$net getName] [net_pin_list $net]
-  }
 
+  # The global route stage's reserves
+  set_global_routing_layer_adjustment M2 0.25
+  if {$level eq "slice"} {
+    set_global_routing_layer_adjustment M3-M5 0.15
+  } else {
+    set_global_routing_layer_adjustment M3-M5 0.10
+    set_global_routing_layer_adjustment M6-M7 0.0
+  }
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   scan_held { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
@@ -127,42 +127,39 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   check_placement -verbose
 
-  # A net is rerouted when it is new, when its pins changed, or when a cell
-  # on it was resized or moved.
-  set moved [dict create]
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$pass.rpt
+
+  # Every signal wire is destroyed after the incremental global route, and
+  # the block routed again from the guides: the router does not keep other
+  # wires (eco-01). Destroyed before it, every net counted as changed and the
+  # incremental global route stopped on congestion (GRT-0232).
+  set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne
         [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      dict set moved $name 1
+      incr moved
     }
   }
   set destroyed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set pins [net_pin_list $net]
-    set reroute [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins}]
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set reroute 1
-        break
-      }
-    }
     set wire [$net getWire]
-    if {$reroute && $wire ne "NULL"} {
+    if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$pass.rpt
-  puts $summary [format "pass %d: %d cells new or resized, %d nets rerouted" $pass [llength $changed] $destroyed]
+  puts $summary [format "pass %d: %d cells new or resized, %d new, resized or moved, %d nets rerouted" \
+    $pass [llength $changed] $moved $destroyed]
   flush $summary
 
   filler_placement $fill_masters
   check_placement -verbose
   connect_supplies
   if {$destroyed > 0 || [llength $changed] > 0} {
-    detailed_route -output_drc $reports/eco_drc_$pass.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/eco_drc_$pass.rpt -droute_end_iter 64 -verbose 1 \
+      -drc_report_iter_step 10
   }
   if {[llength $changed] == 0} {
     break
