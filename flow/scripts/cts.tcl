@@ -316,7 +316,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # repaired too. The margin covers flat timing's worse hold inside a block.
 # A repair that runs out of buffers (RSZ-0060) leaves its misses to the
 # routed timing rather than ending the run.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 60} message]} {
+if {[catch {repair_hold -hold_margin 10 -max_buffer_percent 60} message]} {
   puts "hold repair stopped: $message"
 }
 

@@ -106,7 +106,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   scan_held { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_hold -hold_margin $hold_margin -max_buffer_percent 20
 
   # New and resized cells are legalized around the locked rest
   set changed {}

@@ -45,7 +45,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement [expr {$level eq "top" ? {60 30} : {20 10}}]
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -93,6 +93,22 @@ set dbu [$block getDbUnitsPerMicron]
 # size both, since it only swaps a cell for one with the same pins.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
 
+# HOLD REPAIR
+# The bar on *xp* cells also takes the HB delay cells. Freed for hold repair
+# only, they give several buffers' delay in one cell: the top's fabric inputs
+# (min input delay 0 at the mean clock arrival) had taken about 2,000 plain
+# hold buffers along the south edge, where its detailed route did not
+# converge.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  set failed [catch {repair_timing -hold {*}$args} message]
+  set_dont_use $delay_cells
+  if {$failed} {
+    return -code error $message
+  }
+}
+
 # SUPPLY CONNECTIONS
 # global_connect skips dont_touch instances (ODB-0383), so the spares are
 # released for the call and held again after it.
