@@ -30,11 +30,11 @@ timing (402.6 ps). The slice trunk loop ran after it as in the flow.
      - 374.4 to 395.5 ps
      - 416.9 to 430.5 ps
    * - latest (u_scale lane 3, u_time)
-     - 479.8 ps
+     - 480.3 ps
      - 542.9 ps
    * - slices' registers (pins plus insertion)
      - 389.5 ps
-     - 422.3 ps
+     - 423.4 ps
    * - buffers added
      - none
      - 701
