@@ -20,10 +20,10 @@ after it, so that the changed nets get new guides and the rest keep theirs,
 and the global route stage's layer reserves are set first.
 
 The full detailed route from those guides (24,387 nets) went from 24,822
-violations after the first round to 144 after the 21st, in just under
-three hours while the top's route shared the machine. The first route of
-the same slice reached 0 in 33 rounds. The route was still running when
-this record was written, so there are no repaired figures yet, and the
-stage stays out of the flow. The tool notes for this kit report about 20
-minutes for such a full reroute of a block, so the next step is to time it
-alone on the machine.
+violations after the first round to 144 after the 21st and 109 after the
+23rd, in about four hours while the top's route and a rebuild shared the
+machine. The 24th round had run for 33 minutes without finishing when the
+run was stopped to free the cores. The first route of the same slice
+reached 0 in 33 rounds and 40 minutes. There are no repaired figures, and
+the stage stays out of the flow. Next, the stage should be timed alone on
+the machine, with the slice's first-route settings for the layers.

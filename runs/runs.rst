@@ -118,12 +118,12 @@ Runs
    * - ``eco-02``
      - 8cfa548 work tree
      - slice
-     - repair on the routed slice, full reroute, not finished
+     - repair on the routed slice, full reroute, stopped
      - -43.4 ps before
      - -3.92 ns before
      - +5.7 ps before
      - none
-     - 144 after 21 rounds, still routing
+     - 109 after 23 rounds, stopped
      - 90.2 x 90.2 um
 
 Timing of the place runs is at SS with placement parasitics and ideal
