@@ -269,12 +269,13 @@ Top registers
    * - 0x04
      - ``STATUS``
      - read and clear
-     - 3:0
+     - 3:0, 8
      - 0
      - sticky: 0 tap dropped, 1 beat counted in ``BEAT_DROPS``, 2 response
-       beat dropped, 3 request dropped. Bits 31:4 are reserved and read 0 (A1 uses bit 8). A
-       read returns the bits and clears them. A bit that sets in the cycle of
-       the clear stays set.
+       beat dropped, 3 request dropped, 8 beat of kind 0 to 2 received
+       with ``OWN_DEVICE`` in its device field (A1 only, A0 reads 0). The
+       other bits are reserved and read 0. A read returns the bits and clears
+       them. A bit that sets in the cycle of the clear stays set.
    * - 0x05
      - ``TAP_DROPS``
      - RO
@@ -465,3 +466,43 @@ simulation model in the kit. The project's models are in ``tb/models/``. The
 register file model returns the inverse of the written bits when a read and a
 write meet on one address in one cycle, which a design without the bypass
 would pass on, so the bench sees any missing bypass.
+
+A1 revision
+-----------
+
+A1 is a metal-only respin of A0 with two changes. Everything else in this
+document holds for both revisions.
+
+A stale sample, whose epoch number is more than one after that of the
+previous sample of its pair, reports a zero gradient on ``grd_value`` and in
+its credit buffer byte. A0 reports the gradient taken against the stale
+epoch-start value. The record update and ``STALE_COUNT`` are the same in both
+revisions, and a sample in the same epoch as the previous one or in the next
+reports the gradient as before.
+
+Bit 8 of ``STATUS`` sets when an incoming beat of kind 0, 1 or 2 carries
+``OWN_DEVICE`` in its device field. Configuration beats (kind 3) never set it.
+The device field is compared on every such beat, during init too, and on word
+beats that are dropped. A core reset clears it, and a ToD reset leaves it as it is.
+Because ``OWN_DEVICE`` is 0 after a core reset, a beat from device 0 sets the
+bit until software writes ``OWN_DEVICE``, so software should read ``STATUS``
+once after that write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome for bit 8
+   * - own-ID beat at the pins in cycle B, ``STATUS`` read at the pins in
+       cycle I
+     - the read returns 1 for B < I. For B = I+1 the beat sets the bit
+       in the cycle of the clear, the read returns the value before it, and
+       the bit stays set for the next read. For B > I+1 the bit sets after
+       the clear
+   * - ``OWN_DEVICE`` write at the pins in cycle I
+     - beats from cycle I+2 on are compared with the new value, a beat in
+       cycle I+1 with the old one
+   * - beat in the first two cycles after ``core_rst_n`` rises
+       (``scan_mode`` low)
+     - not seen, because the synchronized reset still holds the incoming
+       register. From the third cycle on a beat from device 0 sets the bit
