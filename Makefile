@@ -64,7 +64,7 @@ scripts_image        = placed_def.tcl placed_image.py
 # $(1) level directory, $(2) level, $(3) SDC, $(4) stage
 define stamp_rule
 $(1)/stamps/$(4): FORCE
-	@$$(call stamp,$(addprefix flow/scripts/,$(call scripts_$(4),$(2))) $(3),threads $(NUM_CORES))
+	@$$(call stamp,$(addprefix flow/scripts/,$(call scripts_$(4),$(2)) layer_rc.tcl) $(3),threads $(NUM_CORES))
 endef
 
 # SYNTHESIS

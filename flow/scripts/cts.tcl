@@ -44,6 +44,77 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATE SPLITTING
+# A gate that feeds a wide bus got a tree of three levels of its own behind
+# it, so its registers came out 30 to 50 ps after the ungated ones, and the
+# fabric inputs that they capture needed hold buffers for it (route-03). Each
+# gate with more than 48 registers, or with registers further than 20 um
+# apart, is cloned: its registers are cut in halves across the longer side of
+# their box until each group meets both bounds, and each group gets its own
+# copy of the gate at its centre, on the same clock, enable and test enable.
+proc sink_groups {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set reach [expr {round(20.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[llength $sinks] <= 48 && $width <= $reach && $height <= $reach} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set groups [sink_groups $sinks]
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set name "[$gate getName]_clone$index"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    incr index
+  }
+}
+puts "clock gates: [llength $gates], clones added: $clones"
+
 # CLOCK TREE
 # The platform's clock wire estimate is 51 ohm/um, but the tree runs on M4
 # and above, and M5 has 19.
@@ -205,7 +276,7 @@ if {$level eq "top"} {
   detailed_placement -max_displacement {2000 100}
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  source $platform_dir/setRC.tcl
+  source $rc_file
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 
@@ -299,7 +370,7 @@ if {$level eq "top"} {
 # tree has now moved.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source $rc_file
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew

@@ -40,10 +40,12 @@ estimate_parasitics -global_routing
 
 # REPAIR
 # Setup is repaired with the scan ports held low, hold with them free, as
-# after the clock tree.
-repair_design
+# after the clock tree. With the fitted layer RC the estimate still read
+# long nets' capacitance up to a fifth light against extraction (rc-01), so
+# slew and capacitance keep 15% and setup 10 ps in hand.
+repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_hold -hold_margin 10
 global_route -start_incremental

@@ -82,7 +82,11 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 # The SDC's messages are kept, so that a check can fail on a name that matches nothing
 tee -quiet -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
 puts $sdc_messages
-source $platform_dir/setRC.tcl
+# Layer RC fitted to sign-off's extraction of the routed slice (rc-01). The
+# platform's values read long M3 to M5 wires about 20% light, and the slice
+# that met timing at global route missed it by 43 ps after extraction.
+set rc_file [file join [file dirname [info script]] layer_rc.tcl]
+source $rc_file
 
 set db [ord::get_db]
 set block [ord::get_db_block]

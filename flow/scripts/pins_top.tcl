@@ -15,10 +15,33 @@ proc port_names {patterns} {
 # The pin placer put the 891 fabric pins on every M5 and M7 track at the
 # centre's west end (about 100 pins in 5 um), and the first top route left
 # 7,187 of its 7,248 violations in the 20 x 17 um there (route-02). They are
-# placed here instead, in name order and evenly over the centre's south edge
-# with 1 um kept at each end, alternately on M5 and M7 tracks, so that about
-# 12 pins share each micron. Sizes meet each layer's minimum area.
-set fab_pins [lsort -dictionary [port_names {fab_*}]]
+# placed here instead, evenly over the centre's south edge with 1 um kept at
+# each end, alternately on M5 and M7 tracks, so that about 12 pins share each
+# micron. Sizes meet each layer's minimum area.
+#
+# In name order the 331 incoming credit pins took the west 37% of the edge,
+# and their hold buffers and capture registers filled the centre's
+# south-west corner to 80-90% (route-03). Each bus is spread over the whole
+# edge instead, by the position of its bit within the bus, so that bit i of
+# the incoming and outgoing credit beats sit side by side.
+proc bus_position {name} {
+  global bus_widths
+  if {![regexp {^(.*?)(\[([0-9]+)\])?$} $name -> bus - bit]} {
+    error "unexpected pin name $name"
+  }
+  if {$bit eq ""} {
+    return 0.5
+  }
+  expr {($bit + 0.5) / [dict get $bus_widths $bus]}
+}
+set bus_widths {}
+foreach name [port_names {fab_*}] {
+  regexp {^(.*?)(\[[0-9]+\])?$} $name -> bus
+  dict incr bus_widths $bus
+}
+set fab_pins [lmap entry [lsort -real -index 0 [lmap name [lsort -dictionary [port_names {fab_*}]] {
+  list [bus_position $name] $name
+}]] {lindex $entry 1}]
 set fab_count [llength $fab_pins]
 set fab_from [expr {$centre_from + 1.0}]
 set fab_step [expr {($centre_to - 1.0 - $fab_from) / ($fab_count - 1)}]

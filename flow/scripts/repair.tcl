@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] open.tcl]
 # Buffers that an earlier repair strung on the scan_en loads behind its port
 # buffer are taken out, and a tree is built in their place.
 set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
-if {![regexp {^BUF} [[$port_buffer getMaster] getName]]} {
+if {![regexp {^(BUF|HB)} [[$port_buffer getMaster] getName]]} {
   error "scan_en reaches [$port_buffer getName] without a port buffer"
 }
 set enable_net [[$port_buffer findITerm Y] getNet]
