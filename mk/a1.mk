@@ -60,3 +60,10 @@ $(A1_TOP_DIR)/synth.v: $(A1_TOP_DIR)/stamps/synth | $(A1_SRC)/patches.txt
 	perl -0pe 's/\bcge_slice\s*#\((?:[^()]|\([^()]*\))*\)\s*/cge_slice /g' \
 	  $(call orfs_a1_results,cge_top)/1_2_yosys.v > $@
 	cp $(call orfs_a1_reports,cge_top)/synth_stat.txt $(A1_TOP_DIR)/synth_stat.txt
+
+# CI
+# The A1 bench on the patched sources, beside the A0 function checks
+.PHONY: ci-a1
+ci-a1: $(A1_SRC)/patches.txt
+	mkdir -p $(CI_DIR)
+	$(call function,cge_top_a1,lock$(comma)design$(comma)bench,top_a1_function)
