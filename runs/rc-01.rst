@@ -430,9 +430,10 @@ What the flow took
 ------------------
 
 Commit 35aef26 puts the whole fitted file (``flow/scripts/layer_rc.tcl``,
-written by ``rc_fit.py``) in ``open.tcl`` for both levels, since at the top
-it reads closer to sign-off than the platform's values did in the tree and
-global route runs of cts-02, and keeps 15% of slew and capacitance and
-10 ps of setup at global route. For the top this is optimistic by about
-20 ps (M7 fits at 0.226 fF/um there against 0.147), which its next route
-and sign-off show. A top-only fit is the next step.
+written by ``rc_fit.py``) in ``open.tcl`` for both levels, one file for
+every stage, and keeps 15% of slew and capacitance and 10 ps of setup at
+global route. That was set before the check on the top above was done. On
+``route-03``'s top the fitted values read 21 ps optimistic and the
+platform's 13 ps pessimistic, so the top's next route is expected to come
+out about 20 ps below its global-route estimate. A fit of the top's own M6
+and M7 (M7 at 0.226 fF/um against 0.147) is the next step.
