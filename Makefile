@@ -199,7 +199,15 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/final.odb $(SLICE_DIR)/stamps/abstract
 	$(call run_stage,cge_slice,slice,$<,$(SLICE_SDC),flow/scripts/abstract.tcl,CORNER=fast CLOCK_TREE_BUILT=1,abstract_fast)
 
 # PICTURES
-images: runs/top_placed.png runs/slice_placed.png runs/top_routed.png runs/slice_routed.png
+images: runs/top_placed.png runs/slice_placed.png runs/top_routed.png runs/slice_routed.png \
+  runs/top_centre_density.png
+
+# The centre's placement density at global route, in 5 um bins (ImageMagick's
+# convert reduces the colours)
+runs/top_centre_density.png: $(TOP_DIR)/global_route.odb flow/scripts/density_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_AREA="195 0 275 95" IMAGE_WIDTH=420 IMAGE=$@ \
+	  $(OPENROAD) -gui -no_init flow/scripts/density_image.tcl
+	convert $@ -colors 48 PNG8:$@
 
 runs/%_routed.png: $(BUILD)/cge_%/final.gds flow/scripts/routed_image.py
 	GDS_FILE=$< IMAGE=$@ IMAGE_WIDTH=$(image_width_$*) $(KLAYOUT) -b -r flow/scripts/routed_image.py
