@@ -1,5 +1,5 @@
 cts-02: the top's tree, its fabric hold cells and the centre fence
-===================================================================
+==================================================================
 
 Runs of the top from floorplan to global route at 8 threads, on the
 ``route-03`` slice views, with the flow of commit 35aef26 built up one

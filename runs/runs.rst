@@ -126,6 +126,37 @@ Runs
      - 109 after 23 rounds, stopped
      - 90.2 x 90.2 um
 
+   * - ``cts-02``
+     - 35aef26 and its work trees
+     - top
+     - global route (route-03 slice views)
+     - -45.8 ps (estimate)
+     - -0.09 ns (estimate)
+     - +13.6 ps (estimate)
+     - 0
+     - not routed in the flow
+     - 462.0 x 92.6 um
+   * - ``rc-01``
+     - 8cfa548 database
+     - slice
+     - correlation on the routed slice
+     - -51.3 ps estimate, -43.4 sign-off
+     - -3.37 ns estimate
+     - +9.4 ps estimate
+     - not run
+     - not run
+     - 90.2 x 90.2 um
+   * - ``route-04``
+     - 35aef26
+     - slice
+     - detailed route stopped at 1 marker after 46 rounds
+     - +5.8 ps at global route (estimate)
+     - 0 (estimate)
+     - +13.5 ps (estimate)
+     - 0
+     - 1 (router)
+     - 90.2 x 90.2 um
+
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little
 before the tree is built. Timing of the route runs is sign-off's, setup at

@@ -1,0 +1,58 @@
+route-04: commit 35aef26 from an empty build, stopped in the slice's route
+==========================================================================
+
+``make -j2 signoff NUM_CORES=8`` at commit 35aef26 (fitted layer RC,
+repair margins at global route, clock gate copies, and the top's centre
+fence, spread fabric pins and HB4 input buffers). It shared the machine
+with other runs of 4 to 6 threads.
+
+The slice
+---------
+
+At global route, from the placement estimate with the fitted RC (rc-01),
+func mode at SS and hold at FF::
+
+    worst slack max 5.8      tns max 0.0      worst slack min 13.5
+    max slew violations 0
+    Design area 5505 um^2 71% utilization   (66% placed)
+
+Its detailed route went from 22,595 violations to 47 in 14 rounds and to 1
+in 34, in about 90 minutes, and then stayed at 1 while each round grew
+longer (31 minutes for the 42nd). That last marker is an M3 spacing
+between a signal net and VSS at (59.17, 34.56) um, where an AO21, a copy of
+a queue entry's clock gate and a BUFx12f leaf buffer stand together beside
+the grid's via stack. The run was stopped in the 46th of its 64 rounds,
+since it could not end in the session, so the top was not built from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - 1
+     - 5
+     - 10
+     - 14
+     - 17
+     - 22
+     - 34
+     - 46
+   * - violations
+     - 22,595
+     - 1,484
+     - 364
+     - 47
+     - 14
+     - 7
+     - 1
+     - 1
+
+The same global-route database was then routed again in a scratch folder
+with 20 rounds, to give its timing after extraction.
+
+What is open
+------------
+
+- The slice's route needs a way past its last markers: a clock gate copy
+  and a large leaf buffer should not sit against the grid's via stacks, or
+  the stage needs a repair round of its own on the routed database.
+- The top of this commit has not been routed from these slice views.
