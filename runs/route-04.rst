@@ -49,10 +49,50 @@ since it could not end in the session, so the top was not built from it.
 The same global-route database was then routed again in a scratch folder
 with 20 rounds, to give its timing after extraction.
 
+The top
+-------
+
+The top's global-route database of cts-02 (35aef26, on the ``route-03``
+slice views) was routed in a scratch folder with the flow's
+``detail_route.tcl`` at 4 threads, since this run never reached the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 1
+     - 2
+     - 4
+     - 7
+     - 12
+     - 15
+     - 16
+   * - ``route-03`` top
+     - 9,313
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 479
+   * - cts-02 top
+     - 11,715
+     - 3,588
+     - 592
+     - 182
+     - 73
+     - 30
+     - 29
+
+It ends at 29 violations after the 16 rounds that the stage allows, so it
+is still a failed stage. Its markers, timing and sign-off were not read in
+this session.
+
 What is open
 ------------
 
 - The slice's route needs a way past its last markers: a clock gate copy
   and a large leaf buffer should not sit against the grid's via stacks, or
   the stage needs a repair round of its own on the routed database.
-- The top of this commit has not been routed from these slice views.
+- The top of this commit has not been routed from its own slice views, and
+  its route of the older views ends at 29.
