@@ -157,6 +157,17 @@ Runs
      - 1 (router)
      - 90.2 x 90.2 um
 
+   * - ``route-04``
+     - 35aef26 (cts-02 database, route-03 slice views)
+     - top
+     - detailed route, 16 rounds, scratch
+     - not read
+     - not read
+     - not read
+     - 0
+     - 29 (router)
+     - 462.0 x 92.6 um
+
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little
 before the tree is built. Timing of the route runs is sign-off's, setup at
