@@ -47,7 +47,38 @@ since it could not end in the session, so the top was not built from it.
      - 1
 
 The same global-route database was then routed again in a scratch folder
-with 20 rounds, to give its timing after extraction.
+with 20 rounds, to give its timing after extraction. That route ended at 12
+markers, and the flow's ``final.tcl`` (extraction with sign-off's rules and
+cut resistances, read back per corner, which equalled sign-off on
+``route-03``) then read, in func mode::
+
+    slow  setup WNS    -45.4 ps TNS     -359.3 ps | hold WNS    16.2 ps
+    fast  setup WNS    238.3 ps TNS        0.0 ps | hold WNS     0.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice after extraction
+     - ``route-03`` (sign-off)
+     - ``route-04`` (final stage, 12 markers)
+   * - setup WNS at SS
+     - -43.4 ps
+     - -45.4 ps
+   * - setup TNS at SS
+     - -3.92 ns (343 endpoints)
+     - -0.36 ns
+   * - slew and capacitance misses at SS
+     - 396
+     - 23
+   * - hold WNS at FF
+     - +5.7 ps
+     - +0.5 ps
+
+The fitted RC and margins took most of the failing endpoints and slew
+misses away, but the worst path (``u_gradient.numerator_difference_q[15]``)
+read +5.8 ps at global route and -45.4 ps after extraction, a gap of 51 ps
+on one cone that rc-01 did not cover. Sign-off was not run on this
+database, since its route is not clean.
 
 The top
 -------
