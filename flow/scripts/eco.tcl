@@ -1,61 +1,21 @@
 source [file join [file dirname [info script]] open.tcl]
-set reports $::env(BUILD_DIR)/reports
+set out_dir $::env(BUILD_DIR)
+set reports $out_dir/reports
 file mkdir $reports
 
-# eco-01 ran an earlier version by hand on the routed slice: the timing and
-# repair worked, but destroying only the touched nets' wires left the
-# incremental detailed route to assign tracks for the whole design, which
-# ended its first round with 504,803 violations. This version destroys every
-# signal wire after the repair, keeps the incremental global route's guides,
-# and routes the whole block again from them, in one pass.
-
-# EXTRACTION
-# The technology LEF gives the cuts no resistance, so they take the values
-# (ohms a cut) that sign-off's extraction uses. The parasitics are written and
-# read back for each corner: timed straight from extract_parasitics in the
-# same session, a driver's 14.4 fF net read as 1.5 fF, which hid the 396 slew
-# misses and the 43 ps setup miss that the written SPEF shows.
-proc extract_and_read {spef} {
-  global platform_dir corners
-  set tech [[ord::get_db] getTech]
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  if {[llength $corners] == 1} {
-    read_spef $spef
-  } else {
-    foreach corner $corners {
-      read_spef -corner $corner $spef
-    }
-  }
+set summary [open $reports/eco.rpt w]
+set step_start [clock milliseconds]
+proc step_done {label} {
+  global summary step_start
+  set now [clock milliseconds]
+  puts $summary [format "time %-26s %8.1f s" $label [expr {($now - $step_start) / 1000.0}]]
+  flush $summary
+  set step_start $now
 }
-
-# ROUTED-DATABASE REPAIR
-# Detailed routing lengthens nets after the last repair at global route, and
-# only extraction shows the slew and setup misses that follow (route-01: 343
-# setup endpoints to -43 ps and 396 slew pins at SS). This stage times the
-# routed database from its extracted wires, sizes and buffers where it misses,
-# and routes only the nets whose pins changed or moved. Unchanged cells are
-# locked while the new ones are legalized, so the rest of the layout stands.
-
-set top_layer [expr {$level eq "slice" ? "M5" : "M7"}]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_wire_rc -clock -layer M5
-set spef $::env(BUILD_DIR)/eco.spef
-
-# Margins above the limits, since the new and resized cells' nets are timed
-# from estimates until they are routed.
-set slew_margin 15
-set cap_margin 10
-set setup_margin 15
-set hold_margin 10
-set passes 1
 
 proc slack_line {label} {
   global corners
-  set line [format "%-22s" $label]
+  set line [format "%-14s" $label]
   foreach corner $corners {
     append line [format " | %s setup %7.1f ps (TNS %9.1f) hold %6.1f ps" $corner \
       [sta::worst_slack -max -corner $corner] \
@@ -65,113 +25,234 @@ proc slack_line {label} {
   return $line
 }
 
-set fill_masters [concat {*}[lmap vt {L R SL} {
-  lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $name _ASAP7_75t_$vt }
-}]]
-
 proc scan_held {script} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   uplevel 1 $script
   unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 
-set summary [open $reports/eco.rpt w]
+# INPUT AS ROUTED
+# The check of untouched wires compares against this DEF.
+write_def $out_dir/before.def
+step_done "input DEF"
 
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  extract_and_read $spef
-  scan_held { puts $summary [slack_line "pass $pass before, func"] }
-  puts $summary [slack_line "pass $pass before, free"]
-  puts $summary "pass $pass before: [sta::max_slew_violation_count] slew violations"
-  flush $summary
-
-  # Fill and decap leave, so that new cells find room, and come back before
-  # routing, since decap placed after it can break spacing to the wires.
-  remove_fillers
-
-  # Each cell's master and place, to count what the repair changed
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  # The global route stage's reserves
-  set_global_routing_layer_adjustment M2 0.25
-  if {$level eq "slice"} {
-    set_global_routing_layer_adjustment M3-M5 0.15
+# PARASITICS
+# Every routed net is timed from sign-off's SPEF. The nets that the repair
+# builds or changes are estimated from placement: without a source the
+# resizer times them with no wire at all (EST-0027), and estimate_parasitics
+# ahead of read_spef stops repair_design (EST-0104).
+foreach corner $corners {
+  set spef $::env(ECO_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
+  if {[llength $corners] == 1} {
+    read_spef $spef
   } else {
-    set_global_routing_layer_adjustment M3-M5 0.10
-    set_global_routing_layer_adjustment M6-M7 0.0
-  }
-  global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  scan_held { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal }
-  repair_hold -hold_margin $hold_margin -max_buffer_percent 20
-
-  # New and resized cells are legalized around the locked rest
-  set changed {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] ||
-        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {20 10}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$pass.rpt
-
-  # Every signal wire is destroyed after the incremental global route, and
-  # the block routed again from the guides: the router does not keep other
-  # wires (eco-01). Destroyed before it, every net counted as changed and the
-  # incremental global route stopped on congestion (GRT-0232).
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne
-        [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      incr moved
-    }
-  }
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts $summary [format "pass %d: %d cells new or resized, %d new, resized or moved, %d nets rerouted" \
-    $pass [llength $changed] $moved $destroyed]
-  flush $summary
-
-  filler_placement $fill_masters
-  check_placement -verbose
-  connect_supplies
-  if {$destroyed > 0 || [llength $changed] > 0} {
-    detailed_route -output_drc $reports/eco_drc_$pass.rpt -droute_end_iter 64 -verbose 1 \
-      -drc_report_iter_step 10
-  }
-  if {[llength $changed] == 0} {
-    break
+    read_spef -corner $corner $spef
   }
 }
+est::set_parasitics_src placement
+scan_held { puts $summary [slack_line "before, func"] }
+puts $summary "before: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+step_done "parasitics"
 
-extract_and_read $spef
-scan_held { puts $summary [slack_line "after, func"] }
-puts $summary [slack_line "after, free"]
-puts $summary "after: [sta::max_slew_violation_count] slew violations"
-close $summary
+# CELLS AND PINS BEFORE
+# A cell whose pins and blockages match its old master's (a swap of Vt) leaves
+# its nets' wires valid, so masters are compared by that geometry.
+set geometry_ids [dict create]
+set master_geometry [dict create]
+proc geometry_id {master} {
+  global geometry_ids master_geometry
+  set name [$master getName]
+  if {[dict exists $master_geometry $name]} {
+    return [dict get $master_geometry $name]
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+        lappend shapes [list [$mterm getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+    lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set key [lsort $shapes]
+  if {![dict exists $geometry_ids $key]} {
+    dict set geometry_ids $key [dict size $geometry_ids]
+  }
+  set id [dict get $geometry_ids $key]
+  dict set master_geometry $name $id
+  return $id
+}
 
-check_antennas -report_file $reports/antennas_eco.rpt
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [geometry_id [$inst getMaster]]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PORT [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Fill and decap leave, so that new cells find room. The fill placer names
+# each piece by its row and site, so that it puts back the same pieces
+# wherever no cell changed.
+set fill_masters [concat {*}[lmap vt {L R SL} {
+  lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $name _ASAP7_75t_$vt }
+}]]
+set fillers_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fillers_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+remove_fillers
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [signal_nets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+step_done "state recorded"
+
+# REPAIR
+# Margins above the limits, since the repaired nets are timed from estimates
+# until they are routed. Pin swap, cloning and buffer removal stay off: each
+# would change the pins of nets that the repair does not otherwise touch.
+#
+# Registers, clock gates and latches keep their masters, so that no clock net
+# is rerouted. In a first run the repair resized 103 registers, and put 70
+# clock nets, which route on M4 and M5 only, into the reroute among the held
+# wires. A dont_touch on the cells instead stopped repair_design, which then
+# could not buffer before their pins (RSZ-3006).
+set_dont_use [get_lib_cells {DFF* SDF* ICG* DLL* DHL* ASYNC*}]
+repair_design -slew_margin 15 -cap_margin 10
+step_done "repair_design"
+scan_held {
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_last_gasp \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
+step_done "repair_timing -setup"
+repair_hold -hold_margin 10 -max_buffer_percent 20
+step_done "repair_timing -hold"
+
+# LEGALISATION
+# Every cell that kept its master is locked, so that only new and resized
+# cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {20 10}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+step_done "detailed_placement"
+
+# FILL
+filler_placement $fill_masters
+set fill_kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $fillers_before $name] &&
+      [dict get $fillers_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr fill_kept
+  }
+}
+check_placement -verbose
+connect_supplies
+step_done "fill"
+
+# NETS TO REROUTE
+# A net is rerouted when it is new, or when one of its pins was added,
+# removed or moved, or sits on a cell whose pin or blockage geometry changed.
+set reroute {}
+set pins_after [dict create]
+foreach net [signal_nets] {
+  set name [$net getName]
+  set pins [net_pins $net]
+  dict set pins_after $name 1
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend reroute $net
+  }
+}
+set removed [lmap name [dict keys $pins_before] {
+  if {[dict exists $pins_after $name]} continue
+  set name
+}]
+
+foreach net $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+}
+
+set new 0
+set resized 0
+set same_pins 0
+set moved 0
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr new
+    continue
+  }
+  incr resized
+  lassign [dict get $cells_before $name] master_name location orient
+  if {[geometry_id [$db findMaster $master_name]] == [geometry_id [$inst getMaster]]} {
+    incr same_pins
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+  }
+}
+puts $summary "cells: $new new, $resized resized ($same_pins with unchanged pins), $moved of those moved"
+puts $summary "fill: [dict size $fillers_before] before, $fill_kept of them placed again as they were"
+puts $summary "nets: [llength $reroute] to reroute, [llength $removed] removed"
+
+set names [open $out_dir/reroute.nets w]
+foreach net $reroute {
+  puts $names [$net getName]
+}
+close $names
+set names [open $out_dir/removed.nets w]
+foreach name $removed {
+  puts $names $name
+}
+close $names
 
 write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
+step_done "written"
+close $summary

@@ -1,0 +1,103 @@
+# The router's check, drt::check_drc, over the whole slice grew past 26 GB
+# and was stopped by the kernel, while one 20 um square took 1.7 GB and
+# 31 s. The A1 check therefore covers only the squares of a 20 um grid
+# that the changed nets touch with their pins and their old wires
+# (DRC_BOXES, from a1_patch.tcl), the same squares before and after.
+read_db $::env(STAGE_IN)
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# SQUARES
+set step [expr {round(20.0 * $dbu)}]
+set file [open $::env(DRC_BOXES)]
+set boxes [split [string trim [read $file]] \n]
+close $file
+if {[llength $boxes] == 0 || [lindex $boxes 0] eq ""} {
+  error "a1_drc: no boxes in $::env(DRC_BOXES)"
+}
+set tiles [dict create]
+foreach box $boxes {
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  for {set x [expr {[$die xMin] + (($x1 - [$die xMin]) / $step) * $step}]} {$x < $x2} {incr x $step} {
+    for {set y [expr {[$die yMin] + (($y1 - [$die yMin]) / $step) * $step}]} {$y < $y2} {incr y $step} {
+      dict set tiles [list $x $y [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]] 1
+    }
+  }
+}
+set tiles [dict keys $tiles]
+
+# The new wires must lie inside the squares, or the check would miss them
+if {[info exists ::env(ROUTE_WIRES)]} {
+  set wires [open $::env(ROUTE_WIRES)]
+  while {[gets $wires line] >= 0} {
+    lassign $line op x y
+    if {$op eq "net"} {
+      set net $x
+    } elseif {$op eq "point"} {
+      set inside 0
+      foreach tile $tiles {
+        lassign $tile x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        error "a1_drc: the wire of $net passes ($x, $y), outside the checked squares"
+      }
+    }
+  }
+  close $wires
+}
+
+# CHECK
+set out [open $::env(STAGE_OUT).tmp w]
+set index 0
+foreach tile $tiles {
+  set part $::env(STAGE_OUT).$index
+  drt::check_drc -box $tile -output_file $part -marker_name A1_DRC_$index
+  set file [open $part]
+  puts -nonewline $out [read $file]
+  close $file
+  file delete $part
+  incr index
+}
+close $out
+puts "a1_drc: [llength $tiles] squares of 20 um checked"
+
+# NEW MARKERS
+# Against the baseline, a marker counts by its type, layer and box
+proc markers {path} {
+  set found [dict create]
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} continue
+    if {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+      dict incr found [list $type $layer $box]
+    }
+  }
+  close $report
+  return $found
+}
+if {[info exists ::env(DRC_BASELINE)]} {
+  set before [markers $::env(DRC_BASELINE)]
+  set after [markers $::env(STAGE_OUT).tmp]
+  set new_count 0
+  set new [open [file rootname $::env(STAGE_OUT)]_new.rpt w]
+  dict for {key count} $after {
+    set old [expr {[dict exists $before $key] ? [dict get $before $key] : 0}]
+    if {$count > $old} {
+      puts $new $key
+      incr new_count [expr {$count - $old}]
+    }
+  }
+  close $new
+  set line "markers: [dict size $before] before, [dict size $after] after, $new_count new"
+  puts "a1_drc: $line"
+  if {$new_count > 0} {
+    error "a1_drc: $new_count new router markers, listed in [file rootname $::env(STAGE_OUT)]_new.rpt"
+  }
+}
+file rename -force $::env(STAGE_OUT).tmp $::env(STAGE_OUT)
