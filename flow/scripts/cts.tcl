@@ -52,6 +52,13 @@ foreach inst [$block getInsts] {
 # apart, is cloned: its registers are cut in halves across the longer side of
 # their box until each group meets both bounds, and each group gets its own
 # copy of the gate at its centre, on the same clock, enable and test enable.
+#
+# The top only. In the slice (route-04) the same rule made 143 copies, most
+# of the queue entries' gates, each with a tree of two BUFx12f of its own
+# (one copy drove a single register through both), and all 12 markers left
+# by its detailed route lay on M3 beside the grid's via stacks where three
+# such gates and their buffers stood within a micron. route-03's slice,
+# without copies, routed clean.
 proc sink_groups {sinks} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -73,6 +80,9 @@ foreach inst [$block getInsts] {
   }
 }
 set clones 0
+if {$level ne "top"} {
+  set gates {}
+}
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -387,7 +397,16 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # repaired too. The margin covers flat timing's worse hold inside a block.
 # A repair that runs out of buffers (RSZ-0060) leaves its misses to the
 # routed timing rather than ending the run.
-if {[catch {repair_hold -hold_margin 10 -max_buffer_percent 60} message]} {
+#
+# Hold repair may not leave a path with less than 40 ps of setup slack. In
+# route-04 the slice's worst setup path (-45.4 ps after extraction, +5.8 ps at
+# global route) began with an HB4 delay cell of 142 ps that the global-route
+# repair had put on a register output shared by the path and a memory's write
+# data, whose 50 ps hold time was the only need; extraction then read that
+# cone's long wires 51 ps slower than the estimate. With the margin the cell
+# has to go on the memory's branch, which has the slack.
+set hold_setup_margin 40
+if {[catch {repair_hold -hold_margin 10 -setup_margin $hold_setup_margin -max_buffer_percent 60} message]} {
   puts "hold repair stopped: $message"
 }
 

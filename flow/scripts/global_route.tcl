@@ -47,7 +47,8 @@ repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_hold -hold_margin 10
+# Hold keeps 40 ps of setup slack in hand, as after the clock tree (cts.tcl).
+repair_hold -hold_margin 10 -setup_margin 40
 global_route -start_incremental
 detailed_placement -max_displacement [expr {$level eq "top" ? {60 30} : {20 10}}]
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
