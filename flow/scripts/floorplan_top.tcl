@@ -94,9 +94,18 @@ if {[llength $credit] != 4 || [llength $scale] != 4} {
 set mid_y [expr {$y0 + $core_height / 2}]
 set south_y [expr {$y0 + floor(($mid_y - $y0 - $macro_halo - $buffer_height) / $row_height) * $row_height}]
 set north_y [expr {$y0 + ceil(($mid_y - $y0 + $macro_halo) / $row_height) * $row_height}]
+# The outer buffers keep half a slot from the centre's edges, where the
+# slices' pins come in. Between the buffers, each pin edge gets the same
+# width of channel, so the middle channel, faced by two pin edges, is twice
+# as wide as the others. At equal widths the top's route left all of its
+# last 29 markers in that channel, at the corner of scale buffer 1's pins.
 set slot [expr {$centre_width / 4}]
+set gap [expr {3 * ($slot - $buffer_width) / 4}]
+set first [expr {$slot / 2 - $buffer_width / 2}]
+set offsets [list $first [expr {$first + $buffer_width + $gap}] \
+  [expr {$first + 2 * $buffer_width + 3 * $gap}] [expr {$first + 3 * $buffer_width + 4 * $gap}]]
 for {set k 0} {$k < 4} {incr k} {
-  set x [expr {$x0 + $centre_x + floor((($k + 0.5) * $slot - $buffer_width / 2) / $site_width) * $site_width}]
+  set x [expr {$x0 + $centre_x + floor([lindex $offsets $k] / $site_width) * $site_width}]
   if {$k < 2} {
     set orientations {MY R180}
   } else {
