@@ -188,7 +188,7 @@ foreach {domain chains} $chain_plan {
   }
 
   # Horizontal bands of equal count, taken in the order of the chains' scan_in pins
-  set by_y [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[centre $flop]}]]
+  set by_y [lsort -integer -index 2 [lmap flop $flops {list $flop {*}[centre $flop]}]]
   set count [llength $chains]
   set pin_order [lsort -integer -index 1 [lmap chain $chains {
     set pin [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]
@@ -202,17 +202,30 @@ foreach {domain chains} $chain_plan {
     set members [lrange $by_y $start [expr {$start + $size - 1}]]
     incr start $size
 
-    # Out along the lower half of the band and back along the upper half,
-    # starting on the side of the scan_in pin
-    set half [expr {[llength $members] / 2}]
-    set lower [lrange $members 0 [expr {$half - 1}]]
-    set upper [lrange $members $half end]
+    # Strips of the band in turn, each in x, starting on the side of the
+    # scan_in pin. An even count brings the chain back to that side. With the
+    # band in two halves, the hops between flops of similar x jumped up to
+    # half the band's height (11 um in the slice), and extraction found 23 SI
+    # pins over the slew limit (route-04). A strip of about 2.4 um keeps the
+    # expected hop shortest at the slice's flop density.
+    set ys [lmap m $members {lindex $m 2}]
     set xs [lmap m $members {lindex $m 1}]
+    set height [expr {[llength $ys] ? double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu : 0}]
+    set strips [expr {max(2, 2 * round($height / 4.8))}]
     set mid_x [expr {[llength $xs] ? ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 : 0}]
-    if {$pin_x >= $mid_x} {
-      set ordered [concat [lsort -integer -decreasing -index 1 $lower] [lsort -integer -index 1 $upper]]
-    } else {
-      set ordered [concat [lsort -integer -index 1 $lower] [lsort -integer -decreasing -index 1 $upper]]
+    set forward [expr {$pin_x < $mid_x}]
+    set ordered {}
+    set taken 0
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set share [expr {([llength $members] - $taken) / ($strips - $strip)}]
+      set row [lrange $members $taken [expr {$taken + $share - 1}]]
+      incr taken $share
+      if {$forward} {
+        lappend ordered {*}[lsort -integer -index 1 $row]
+      } else {
+        lappend ordered {*}[lsort -integer -decreasing -index 1 $row]
+      }
+      set forward [expr {!$forward}]
     }
     set ordered [lmap m $ordered {lindex $m 0}]
 
