@@ -42,10 +42,12 @@ estimate_parasitics -global_routing
 # Setup is repaired with the scan ports held low, hold with them free, as
 # after the clock tree. With the fitted layer RC the estimate still read
 # long nets' capacitance up to a fifth light against extraction (rc-01), so
-# slew and capacitance keep 15% and setup 10 ps in hand.
+# slew and capacitance keep 15% and setup 10 ps in hand. The same values read
+# the top's worst path 21 ps early against its extraction (rc-01, M6 and M7
+# wiring not fitted), so the top keeps 30 ps.
 repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin [expr {$level eq "top" ? 30 : 10}] -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
 # Hold keeps 40 ps of setup slack in hand, as after the clock tree (cts.tcl).
 repair_hold -hold_margin 10 -setup_margin 40
