@@ -209,8 +209,12 @@ runs/top_centre_density.png: $(TOP_DIR)/global_route.odb flow/scripts/density_im
 	  $(OPENROAD) -gui -no_init flow/scripts/density_image.tcl
 	convert $@ -colors 48 PNG8:$@
 
-runs/%_routed.png: $(BUILD)/cge_%/final.gds flow/scripts/routed_image.py
-	GDS_FILE=$< IMAGE=$@ IMAGE_WIDTH=$(image_width_$*) $(KLAYOUT) -b -r flow/scripts/routed_image.py
+# Macros, cells and clock nets of the routed database, without signal wires.
+# An error in a -gui script leaves openroad waiting for input, hence the timeout.
+runs/%_routed.png: $(BUILD)/cge_%/final.odb flow/scripts/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE=$@ IMAGE_WIDTH=$(image_width_$*) \
+	  timeout 600 $(OPENROAD) -gui -no_init flow/scripts/routed_image.tcl
+	convert $@ -colors 64 PNG8:$@
 
 $(eval $(call stamp_rule,$(SLICE_DIR),slice,,image))
 $(eval $(call stamp_rule,$(TOP_DIR),top,,image))

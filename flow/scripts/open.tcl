@@ -103,14 +103,77 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
 # (min input delay 0 at the mean clock arrival) had taken about 2,000 plain
 # hold buffers along the south edge, where its detailed route did not
 # converge.
+#
+# A scan hop shares its register's output net with the functional loads, and
+# the repair often puts the hop's delay cells on that shared stem: one top
+# output then carried 242 ps of HB4 cells that only the next register's SI
+# needed. After each repair the other loads of a chain that ends on an SI
+# pin go back to the stem, and a second repair gives them what hold delay
+# they need of their own.
 proc repair_hold {args} {
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
-  set failed [catch {repair_timing -hold {*}$args} message]
+  set failed [catch {
+    repair_timing -hold {*}$args
+    if {[scan_hold_apart] > 0} {
+      repair_timing -hold {*}$args
+    }
+  } message]
   set_dont_use $delay_cells
   if {$failed} {
     return -code error $message
   }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc scan_hold_apart {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm SI]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+
+    # Walk back through the repair's hold cells to the stem
+    set chain {}
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+      lappend chain $net
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [net_driver $net]
+    }
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set stem $net
+    foreach link $chain {
+      foreach iterm [$link getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $input} {
+          continue
+        }
+        if {[string match hold* [[$iterm getInst] getName]]} {
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $stem
+        incr moved
+      }
+    }
+  }
+  puts "scan hold apart: $moved loads moved from scan hold chains to their stems"
+  return $moved
 }
 
 # SUPPLY CONNECTIONS
