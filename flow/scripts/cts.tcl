@@ -290,7 +290,10 @@ if {$level eq "top"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 
-  # Insertion delay midway between the view's shortest and longest
+  # Insertion delay of the slice's port registers, which sit at the late end
+  # of its tree: extracted, they lag the slice pin by 217 to 236 ps at SS,
+  # against 151 to 230 ps for the view's shortest and longest paths. Taken
+  # midway, the top's registers were left 40 ps early of them.
   set view [open $::env(SLICE_DIR)/cge_slice_slow.lib]
   set text [read $view]
   close $view
@@ -298,7 +301,7 @@ if {$level eq "top"} {
       $text -> shortest longest]} {
     error "no clock tree paths in the slice's slow view"
   }
-  set insertion [expr {($shortest + $longest) / 2}]
+  set insertion $longest
 
   proc delay_pin {slice count} {
     set x [lindex [[[ord::get_db_block] findInst clock_trunk_pin_$slice] getLocation] 0]
@@ -308,7 +311,7 @@ if {$level eq "top"} {
       set net [[[[ord::get_db_block] findInst clock_trunk_pin_$slice] findITerm A] getNet]
       insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins clock_trunk_pin_$slice/A] \
         -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clock_delay_$slice -net_name clock_delay_$slice
+        -buffer_name clock_delay_$slice -net_name clock_delay_net_$slice
     }
     estimate_parasitics -placement
   }
@@ -366,7 +369,7 @@ if {$level eq "top"} {
       lassign [[$block findBTerm core_clk] getFirstPinLocation] found x y
       insert_buffer -net [get_nets [$port_net getName]] -load_pins $roots -buffer_cell BUFx12f_ASAP7_75t_L \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]] \
-        -buffer_name clock_root_delay -net_name clock_root_delay
+        -buffer_name clock_root_delay -net_name clock_root_net
       set port_net [[$block findBTerm core_clk] getNet]
       estimate_parasitics -placement
     }

@@ -2,6 +2,21 @@ source [file join [file dirname [info script]] open.tcl]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
+# NAMES
+# An instance named as a net cannot be written to Verilog: the clock tree's
+# delay buffers once took their nets' names, which stopped every reader of
+# the top's netlist and left the two nets out of its SPEF.
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set clashes [lmap inst [$block getInsts] {
+  expr {[dict exists $net_names [$inst getName]] ? [$inst getName] : [continue]}
+}]
+if {[llength $clashes] > 0} {
+  error "instances named as nets: [lrange $clashes 0 9]"
+}
+
 # DATABASE AND NETLIST
 # Both are written before extraction, which drops the router's patches.
 connect_supplies
