@@ -3,30 +3,10 @@
 # 31 s. The A1 check therefore covers only the squares of a 20 um grid
 # that the changed nets touch with their pins and their old wires
 # (DRC_BOXES, from a1_patch.tcl), the same squares before and after.
+source [file join [file dirname [info script]] a1_geometry.tcl]
 read_db $::env(STAGE_IN)
 set_thread_count $::env(NUM_CORES)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-
-# SQUARES
-set step [expr {round(20.0 * $dbu)}]
-set file [open $::env(DRC_BOXES)]
-set boxes [split [string trim [read $file]] \n]
-close $file
-if {[llength $boxes] == 0 || [lindex $boxes 0] eq ""} {
-  error "a1_drc: no boxes in $::env(DRC_BOXES)"
-}
-set tiles [dict create]
-foreach box $boxes {
-  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
-  for {set x [expr {[$die xMin] + (($x1 - [$die xMin]) / $step) * $step}]} {$x < $x2} {incr x $step} {
-    for {set y [expr {[$die yMin] + (($y1 - [$die yMin]) / $step) * $step}]} {$y < $y2} {incr y $step} {
-      dict set tiles [list $x $y [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]] 1
-    }
-  }
-}
-set tiles [dict keys $tiles]
+set tiles [change_squares $::env(DRC_BOXES)]
 
 # The new wires must lie inside the squares, or the check would miss them
 if {[info exists ::env(ROUTE_WIRES)]} {

@@ -1,9 +1,130 @@
 # Every layer below M2 must stay as in A0, so each new V1 via must have its
-# M1 enclosure inside its pin. eco_route.tcl's detailed route is run with
-# vias in pins from M1 to M1.
+# M1 enclosure inside its pin. The router's via-in-pin option (M1 to M1)
+# only rejects an enclosure that leaves a pin across M1's direction: on an
+# INVx1 output it kept access points on the ends of the horizontal M1 tabs,
+# where VIA12's 22 nm of M1 overhang the 18 nm tab by 11 nm. While the
+# detailed route runs, the M1 around every pin of a rerouted net, as far
+# out as a V1 enclosure reaches, is therefore an obstruction.
+#
+# The held nets are special wires in this session, and the router checks no
+# corner spacing against special wires, so the splice brought Corner
+# Spacing markers on M2 and M3 that the route never saw. Each held shape on
+# M2 and above inside the squares of the change (a1_geometry.tcl) is
+# therefore copied as an obstruction, against which every rule is checked.
+# The obstructions exist only in this session: its wires are written out
+# and spliced into patched.odb.
+source [file join [file dirname [info script]] a1_geometry.tcl]
+
+# M1 AROUND THE PINS
+proc pin_end_blocks {} {
+  global block reroute
+  set tech [ord::get_db_tech]
+  set m1 [$tech findLayer M1]
+  set reach_x 0
+  set reach_y 0
+  foreach via [$tech getVias] {
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $m1} {
+        set reach_x [expr {max($reach_x, -[$box xMin], [$box xMax])}]
+        set reach_y [expr {max($reach_y, -[$box yMin], [$box yMax])}]
+      }
+    }
+  }
+  set blocks {}
+  dict for {name net} $reroute {
+    foreach iterm [$net getITerms] {
+      set cell_shapes {}
+      foreach other [[$iterm getInst] getITerms] {
+        foreach shape [$other getGeometries] {
+          lassign $shape layer rect
+          if {$layer eq $m1} {
+            lappend cell_shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          }
+        }
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {$layer ne $m1} continue
+        set reach [list [expr {[$rect xMin] - $reach_x}] [expr {[$rect yMin] - $reach_y}] \
+          [expr {[$rect xMax] + $reach_x}] [expr {[$rect yMax] + $reach_y}]]
+        foreach piece [rect_minus $reach $cell_shapes] {
+          lappend blocks [odb::dbObstruction_create $block $m1 {*}$piece]
+        }
+      }
+    }
+  }
+  return $blocks
+}
+
+# HELD SHAPES IN THE SQUARES
+proc held_copies {} {
+  global block
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round(20.0 * $dbu)}]
+  set margin [expr {round(1.0 * $dbu)}]
+  set squares [dict create]
+  foreach tile [change_squares $::env(DRC_BOXES)] {
+    lassign $tile x y
+    dict set squares [list [expr {($x - [$die xMin]) / $step}] [expr {($y - [$die yMin]) / $step}]] 1
+  }
+  set upper [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} {
+      dict set upper $layer 1
+    }
+  }
+
+  set blocks {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          lassign [$sbox getViaXY] x y
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          set shapes [lmap box [$via getBoxes] {
+            list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+          }]
+        } else {
+          set shapes [list [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+        }
+        foreach shape $shapes {
+          lassign $shape layer x1 y1 x2 y2
+          if {![dict exists $upper $layer]} continue
+          set inside 0
+          for {set i [expr {($x1 - $margin - [$die xMin]) / $step}]} {$i <= ($x2 + $margin - [$die xMin]) / $step} {incr i} {
+            for {set j [expr {($y1 - $margin - [$die yMin]) / $step}]} {$j <= ($y2 + $margin - [$die yMin]) / $step} {incr j} {
+              if {[dict exists $squares [list $i $j]]} {
+                set inside 1
+              }
+            }
+          }
+          if {$inside} {
+            lappend blocks [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+          }
+        }
+      }
+    }
+  }
+  return $blocks
+}
+
 rename detailed_route detailed_route_anywhere
 proc detailed_route {args} {
+  global summary
+  set pin_blocks [pin_end_blocks]
+  set copies [held_copies]
+  puts $summary "obstructions: [llength $pin_blocks] on M1 around the pins, [llength $copies] copies of held shapes"
+  flush $summary
   detailed_route_anywhere -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 {*}$args
+  foreach obstruction [concat $pin_blocks $copies] {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
 
 source [file join [file dirname [info script]] .. flow scripts eco_route.tcl]

@@ -3,8 +3,9 @@
 # with spare cells only. The patch logic of eco/a1_LEVEL.sv is mapped onto
 # the spare masters, bound to free spares and wired in. Only the nets whose
 # pins changed are rerouted (flow/scripts/eco_route.tcl) and spliced back
-# (eco_splice.tcl), with the M1 of their old vias kept as patches. The top
-# is built on the A1 slice's views. After make all:
+# (eco_splice.tcl), with the M1 of their old vias kept as patches. Each new
+# V1 via must keep its M1 inside its pin (eco/a1_vias.tcl). The top is built
+# on the A1 slice's views. After make all:
 #   make a1 [A1_SLICE_START=routed.odb A1_TOP_START=routed.odb]
 A1_SLICE_START ?= $(SLICE_DIR)/final.odb
 A1_TOP_START   ?= $(TOP_DIR)/final.odb
@@ -15,6 +16,7 @@ YOSYS          ?= yosys
 A1_SLICE_VIEWS = $(A1_SLICE_DIR)/cge_slice.lef $(foreach c,slow typical fast,$(A1_SLICE_DIR)/cge_slice_$(c).lib)
 A1_SCRIPTS     = eco/a1_patch.tcl flow/scripts/open.tcl
 A1_WIRE_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/eco_splice.tcl flow/scripts/eco_wires.tcl
+A1_ROUTE_SCRIPTS = eco/a1_route.tcl eco/a1_geometry.tcl $(A1_WIRE_SCRIPTS)
 
 .PHONY: a1 a1-slice a1-top check-a1-equiv check-a1-eco-wires check-a1-compare-negative
 
@@ -87,13 +89,15 @@ check-a1-compare-negative:
 
 # ROUTE AND SPLICE
 # One round of flow/scripts/eco_route.tcl (through eco/a1_route.tcl), which
-# must end with no violation, and its wires spliced into patched.odb.
+# must end with no violation. Its wires are spliced into patched.odb once
+# every new V1 via is found inside its pin.
 A1_ROUTE_ITERATIONS ?= 64
 
 # $(1) design, $(2) level, $(3) SDC
 a1_route = rm -f $(@D)/route_1.* && \
   $(call run_stage,$(1),$(2),,$(3),eco/a1_route.tcl,ROUTE_DEF=$(@D)/patched.def ROUTE_ROUND=1 \
-    ROUTE_NETS=$(@D)/reroute.nets ROUTE_ITERATIONS=$(A1_ROUTE_ITERATIONS),eco_route) && \
+    ROUTE_NETS=$(@D)/reroute.nets ROUTE_ITERATIONS=$(A1_ROUTE_ITERATIONS) \
+    DRC_BOXES=$(@D)/drc_boxes.txt,eco_route) && \
   if [ -s $(@D)/route_1.next ]; then \
     echo "a1_route: violations remain on $$(wc -l < $(@D)/route_1.next) nets"; exit 1; fi && \
   cp $(@D)/route_1.routed $(@D)/rerouted.nets && cp $(@D)/route_1.wires $@
@@ -102,18 +106,27 @@ a1_splice = $(call run_stage,$(1),$(2),$(<D)/patched.odb,$(3),eco/a1_splice.tcl,
   $(routed_env) ROUTE_WIRES=$< M1_PATCHES=$(<D)/m1_patches.txt,eco_splice) && \
   cp $(<D)/scan_chains.rpt $(@D)/scan_chains.rpt
 
-$(A1_SLICE_DIR)/eco/rerouted.wires: $(A1_SLICE_DIR)/eco/compare.done eco/a1_route.tcl $(A1_WIRE_SCRIPTS)
+$(A1_SLICE_DIR)/eco/rerouted.wires: $(A1_SLICE_DIR)/eco/compare.done $(A1_ROUTE_SCRIPTS)
 	$(call a1_route,cge_slice,slice,$(SLICE_SDC))
 
 $(A1_TOP_DIR)/eco/rerouted.wires: private SLICE_DIR = $(A1_SLICE_DIR)
-$(A1_TOP_DIR)/eco/rerouted.wires: $(A1_TOP_DIR)/eco/compare.done eco/a1_route.tcl $(A1_WIRE_SCRIPTS)
+$(A1_TOP_DIR)/eco/rerouted.wires: $(A1_TOP_DIR)/eco/compare.done $(A1_ROUTE_SCRIPTS)
 	$(call a1_route,cge_top,top,$(TOP_SDC))
 
-$(A1_SLICE_DIR)/final.odb: $(A1_SLICE_DIR)/eco/rerouted.wires eco/a1_splice.tcl $(A1_WIRE_SCRIPTS)
+a1_vias = $(call run_stage,$(1),$(2),$(<D)/patched.odb,$(3),eco/a1_vias.tcl,ROUTE_WIRES=$<,a1_vias)
+
+$(A1_SLICE_DIR)/eco/vias.rpt: $(A1_SLICE_DIR)/eco/rerouted.wires eco/a1_vias.tcl eco/a1_geometry.tcl
+	$(call a1_vias,cge_slice,slice,$(SLICE_SDC))
+
+$(A1_TOP_DIR)/eco/vias.rpt: private SLICE_DIR = $(A1_SLICE_DIR)
+$(A1_TOP_DIR)/eco/vias.rpt: $(A1_TOP_DIR)/eco/rerouted.wires eco/a1_vias.tcl eco/a1_geometry.tcl
+	$(call a1_vias,cge_top,top,$(TOP_SDC))
+
+$(A1_SLICE_DIR)/final.odb: $(A1_SLICE_DIR)/eco/rerouted.wires $(A1_SLICE_DIR)/eco/vias.rpt eco/a1_splice.tcl $(A1_WIRE_SCRIPTS)
 	$(call a1_splice,cge_slice,slice,$(SLICE_SDC))
 
 $(A1_TOP_DIR)/final.odb: private SLICE_DIR = $(A1_SLICE_DIR)
-$(A1_TOP_DIR)/final.odb: $(A1_TOP_DIR)/eco/rerouted.wires eco/a1_splice.tcl $(A1_WIRE_SCRIPTS)
+$(A1_TOP_DIR)/final.odb: $(A1_TOP_DIR)/eco/rerouted.wires $(A1_TOP_DIR)/eco/vias.rpt eco/a1_splice.tcl $(A1_WIRE_SCRIPTS)
 	$(call a1_splice,cge_top,top,$(TOP_SDC))
 
 # ROUTER MARKERS
@@ -123,10 +136,10 @@ $(A1_TOP_DIR)/final.odb: $(A1_TOP_DIR)/eco/rerouted.wires eco/a1_splice.tcl $(A1
 # $(1) design, $(2) level, $(3) SDC, $(4) database, $(5) environment, $(6) log name
 a1_drc = $(call run_stage,$(1),$(2),$(4),$(3),eco/a1_drc.tcl,DRC_BOXES=$(@D)/drc_boxes.txt $(5),$(6))
 
-$(A1_SLICE_DIR)/eco/drc_before.rpt: $(A1_SLICE_DIR)/eco/patched.odb eco/a1_drc.tcl
+$(A1_SLICE_DIR)/eco/drc_before.rpt: $(A1_SLICE_DIR)/eco/patched.odb eco/a1_drc.tcl eco/a1_geometry.tcl
 	$(call a1_drc,cge_slice,slice,$(SLICE_SDC),$(A1_SLICE_START),,a1_drc_before)
 
-$(A1_TOP_DIR)/eco/drc_before.rpt: $(A1_TOP_DIR)/eco/patched.odb eco/a1_drc.tcl
+$(A1_TOP_DIR)/eco/drc_before.rpt: $(A1_TOP_DIR)/eco/patched.odb eco/a1_drc.tcl eco/a1_geometry.tcl
 	$(call a1_drc,cge_top,top,$(TOP_SDC),$(A1_TOP_START),,a1_drc_before)
 
 $(A1_SLICE_DIR)/eco/drc_after.rpt: $(A1_SLICE_DIR)/final.odb $(A1_SLICE_DIR)/eco/drc_before.rpt
