@@ -168,6 +168,47 @@ Runs
      - 29 (router)
      - 462.0 x 92.6 um
 
+   * - ``route-05``
+     - 1b4f3ea, empty build
+     - slice
+     - GDS, sign-off (failed only on two stale pending rows)
+     - +30.5 ps
+     - 0
+     - +1.0 ps
+     - 0
+     - 0 (router), passed
+     - 90.2 x 90.2 um
+   * - ``route-05``
+     - 1b4f3ea, empty build
+     - top
+     - GDS, sign-off (netlist unreadable: cell and net of one name)
+     - +18.5 ps
+     - 0
+     - +4.4 ps
+     - 0
+     - 0 (router), passed
+     - 462.0 x 92.6 um
+   * - ``route-06``
+     - c8d8a3f (route-05's build, stages rerun by content)
+     - slice
+     - GDS, SIGNOFF PASS
+     - +30.5 ps
+     - 0
+     - +1.0 ps
+     - 0
+     - 0 (router), passed
+     - 90.2 x 90.2 um
+   * - ``route-06``
+     - c8d8a3f (route-05's build, stages rerun by content)
+     - top
+     - GDS, SIGNOFF OPEN (clock slew, 24 slew pins)
+     - +19.6 ps
+     - 0
+     - +2.7 ps
+     - 0
+     - 0 (router), passed
+     - 462.0 x 92.6 um
+
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little
 before the tree is built. Timing of the route runs is sign-off's, setup at

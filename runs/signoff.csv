@@ -4,33 +4,33 @@ cge_slice,bench_gradient_latency,15
 cge_slice,bench_one_bank_rate,0.5
 cge_slice,bench_scale_rate,0.25
 cge_slice,bench_spread_rate,1
-cge_slice,cell_area_um2,3873.51
+cge_slice,cell_area_um2,3937.33
 cge_slice,core_area_um2,7747.52
 cge_slice,die_area_um2,8132.43
 cge_slice,excepted_endpoints,0
 cge_slice,exceptions,1
-cge_slice,hold_slack_ns,0.005655
+cge_slice,hold_slack_ns,0.000988
 cge_slice,period_ns,0.8888
-cge_slice,power_mw,29.0916
-cge_slice,setup_slack_ns,-0.043406
+cge_slice,power_mw,28.5086
+cge_slice,setup_slack_ns,0.030468
 cge_slice,synth_cells,23626
 cge_slice,timed_endpoints,17766
-cge_slice,wire_length_um,258682
+cge_slice,wire_length_um,134776
 cge_top,bench_cycles,4788
 cge_top,bench_gradient_latency,15
 cge_top,bench_one_bank_rate,0.5
 cge_top,bench_scale_rate,0.25
 cge_top,bench_spread_rate,1
-cge_top,cell_area_um2,3070.4
+cge_top,cell_area_um2,3200.89
 cge_top,core_area_um2,41589.8
 cge_top,die_area_um2,42783
-cge_top,excepted_endpoints,1012
+cge_top,excepted_endpoints,1266
 cge_top,exceptions,7
-cge_top,hold_slack_ns,-0.011558
+cge_top,hold_slack_ns,0.00267
 cge_top,max_delays_ns,10.8888
 cge_top,period_ns,0.8888
-cge_top,power_mw,197.711
-cge_top,setup_slack_ns,-0.103725
+cge_top,power_mw,195.259
+cge_top,setup_slack_ns,0.019622
 cge_top,synth_cells,15125
-cge_top,timed_endpoints,17510
-cge_top,wire_length_um,383060
+cge_top,timed_endpoints,17764
+cge_top,wire_length_um,266679
