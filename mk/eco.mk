@@ -14,10 +14,14 @@ ECO_PYTHON ?= python3
 
 .PHONY: eco check-eco-wires check-eco-wires-negative check-eco-wires-cases
 
-# $(1) input database, $(2) script, $(3) environment, $(4) log name
-eco_stage = $(call run_stage,$(ECO_DESIGN),$(ECO_LEVEL),$(1),$(ECO_SDC),flow/scripts/$(2).tcl,$(3),$(4))
+# $(1) input database, $(2) script, $(3) environment, $(4) log name. Each
+# session's wall time goes to steps.log beside its output.
+eco_stage = start=$$(date +%s) && \
+  $(call run_stage,$(ECO_DESIGN),$(ECO_LEVEL),$(1),$(ECO_SDC),flow/scripts/$(2).tcl,$(3),$(4)) && \
+  echo "$(4) $$(( $$(date +%s) - start )) s" >> $(@D)/steps.log
 
 $(ECO_OUT)/repair.odb: $(ECO_IN) flow/scripts/eco.tcl flow/scripts/open.tcl
+	mkdir -p $(@D) && rm -f $(@D)/steps.log
 	$(call eco_stage,$<,eco,$(routed_env) ECO_SPEF_DIR=$(ECO_SPEF),eco_repair)
 
 # REROUTE ROUNDS
@@ -25,7 +29,7 @@ $(ECO_OUT)/repair.odb: $(ECO_IN) flow/scripts/eco.tcl flow/scripts/open.tcl
 # nets named in its remaining violations, held or routed, make the next
 # round's list, and the nets that it routed clean are held from then on.
 ECO_ROUNDS ?= 4
-ECO_ROUND_ITERATIONS ?= 12
+ECO_ROUND_ITERATIONS ?= 20
 
 # $(1) first round's list, $(2) routed DEF
 define eco_route_rounds
@@ -55,14 +59,24 @@ $(ECO_OUT)/rerouted.wires: $(ECO_OUT)/repair.odb $(eco_wire_scripts)
 $(ECO_OUT)/eco.odb: $(ECO_OUT)/rerouted.wires flow/scripts/eco_splice.tcl
 	$(call eco_splice,$(ECO_OUT)/repair.odb,$<,eco_splice)
 
+# ROUTER CHECK
+# The router's check of the whole spliced database must find no marker
+# that the input did not have.
+$(ECO_OUT)/drc_before.rpt: $(ECO_IN) flow/scripts/eco_drc.tcl
+	$(call eco_stage,$<,eco_drc,,eco_drc_before)
+
+$(ECO_OUT)/drc.rpt: $(ECO_OUT)/eco.odb $(ECO_OUT)/drc_before.rpt
+	$(call eco_stage,$<,eco_drc,DRC_BASELINE=$(@D)/drc_before.rpt,eco_drc)
+
 # Timed one corner a session, in the functional mode, as sign-off does
 $(ECO_OUT)/timing.done: $(ECO_OUT)/eco.odb flow/scripts/eco_timing.tcl
 	$(call eco_stage,$<,eco_timing,CORNER=slow SCAN_HOLD=0 CLOCK_TREE_BUILT=1 ECO_EXTRACT=1,eco_timing_slow)
 	$(call eco_stage,$<,eco_timing,CORNER=fast SCAN_HOLD=0 CLOCK_TREE_BUILT=1,eco_timing_fast)
 	touch $@
 
-eco: $(ECO_OUT)/timing.done
+eco: $(ECO_OUT)/timing.done $(ECO_OUT)/drc.rpt
 	$(MAKE) --no-print-directory check-eco-wires
+	cat $(ECO_OUT)/steps.log
 
 # UNTOUCHED WIRES
 # Every net outside the reroute list must keep each segment, via and pin,

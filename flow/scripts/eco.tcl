@@ -137,9 +137,10 @@ foreach net [signal_nets] {
 step_done "state recorded"
 
 # REPAIR
-# Margins above the limits, since the repaired nets are timed from estimates
-# until they are routed. Pin swap, cloning and buffer removal stay off: each
-# would change the pins of nets that the repair does not otherwise touch.
+# Every net that the repair changes is rerouted among fixed neighbours, so
+# the repair is kept to what the misses need: small margins (the nets that
+# it leaves alone keep their extracted parasitics), Vt swaps and upsizing
+# ahead of new buffers, and no pin swap, cloning or buffer removal.
 #
 # Registers, clock gates and latches keep their masters, so that no clock net
 # is rerouted. In a first run the repair resized 103 registers, and put 70
@@ -147,14 +148,60 @@ step_done "state recorded"
 # wires. A dont_touch on the cells instead stopped repair_design, which then
 # could not buffer before their pins (RSZ-3006).
 set_dont_use [get_lib_cells {DFF* SDF* ICG* DLL* DHL* ASYNC*}]
-repair_design -slew_margin 15 -cap_margin 10
-step_done "repair_design"
+
+# REGISTER VT
+# Most slew misses are on nets driven by a register's QN. Such a register
+# takes the SLVT master of the same layout, which keeps its clock pin and
+# every wire, before repair_design buffers what remains. In the previous
+# run that buffered them instead, repair_design put 168 buffers on 93 nets.
+proc slew_nets {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+set swapped 0
 scan_held {
-  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_last_gasp \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  foreach name [slew_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![regexp {^(DFF|SDF)\S*_ASAP7_75t_(L|R)$} [$master getName]]} continue
+      set fast [$db findMaster [regsub {_(L|R)$} [$master getName] _SL]]
+      if {$fast ne "NULL" && [geometry_id $fast] == [geometry_id $master]} {
+        $inst swapMaster $fast
+        incr swapped
+      }
+    }
+  }
+  puts $summary "registers to SLVT: $swapped, [sta::max_slew_violation_count] slew violations left"
+}
+step_done "register Vt"
+
+repair_design -slew_margin 5 -cap_margin 5
+step_done "repair_design"
+set setup_options {-setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_pin_swap
+  -skip_gate_cloning -skip_buffer_removal}
+scan_held {
+  repair_timing {*}$setup_options -skip_buffering -skip_size_down
+  repair_timing {*}$setup_options
 }
 step_done "repair_timing -setup"
-repair_hold -hold_margin 10 -max_buffer_percent 20
+# The flow's repair_hold also moves the other loads of every scan hold chain
+# back to its stem, which changed 38 loads of nets that no miss needed in
+# the previous run, so the repair is called alone here.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 3 -max_buffer_percent 20
+set_dont_use $delay_cells
 step_done "repair_timing -hold"
 
 # LEGALISATION
@@ -249,6 +296,11 @@ close $names
 set names [open $out_dir/removed.nets w]
 foreach name $removed {
   puts $names $name
+}
+close $names
+set names [open $out_dir/changed.cells w]
+foreach inst $changed {
+  puts $names [$inst getName]
 }
 close $names
 

@@ -11,6 +11,9 @@ set summary [open $reports/eco_splice.rpt w]
 puts $summary "nets spliced: [llength $nets], [llength $replaced] of them rerouted from a held wire"
 close $summary
 
+# PLACEMENT
+check_placement -verbose
+
 # DATABASE AND NETLIST
 connect_supplies
 write_db $::env(STAGE_OUT)

@@ -24,8 +24,10 @@ set summary [open $reports/eco_timing_$corner.rpt w]
 puts $summary [format "%s setup WNS %8.1f ps TNS %10.1f ps, %d endpoints | hold WNS %7.1f ps TNS %8.1f ps, %d endpoints" \
   $corner [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::endpoint_violation_count max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::endpoint_violation_count min]]
-puts $summary [format "%s violations: %d slew, %d capacitance, %d fanout" $corner \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+# The fanout count is left out: it stopped OpenROAD with signal 11 in
+# sta::CheckFanouts::check on the A1 slice.
+puts $summary [format "%s violations: %d slew, %d capacitance" $corner \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 close $summary
 report_checks -path_delay max -group_path_count 5 -format end >> $reports/eco_timing_$corner.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $reports/eco_timing_$corner.rpt
