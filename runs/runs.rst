@@ -168,6 +168,17 @@ Runs
      - 29 (router)
      - 462.0 x 92.6 um
 
+   * - ``eco-03``
+     - 882bb63 work tree (route-03 database)
+     - slice
+     - repair on the routed slice, changed nets rerouted among held wires, stopped in round 3
+     - -43.4 ps before
+     - -3.92 ns before
+     - +5.7 ps before
+     - none
+     - 2,843 after round 3's eighth iteration, stopped
+     - 90.2 x 90.2 um
+
    * - ``route-05``
      - 1b4f3ea, empty build
      - slice
