@@ -180,6 +180,7 @@ proc driver_location {net} {
 }
 
 set leaves_by_root {}
+set memory_copies 0
 foreach entry $memory_pins {
   lassign $entry iterm root_name
   if {![dict exists $leaves_by_root $root_name]} {
@@ -198,6 +199,34 @@ foreach entry $memory_pins {
   }
   if {$best eq ""} {
     error "no leaf of $root_name for [[$iterm getInst] getName]"
+  }
+  # At the top each memory clock pin gets a copy of its leaf's driver, on the
+  # leaf driver's input and beside it, so that it keeps the leaf's depth. On
+  # the leaf itself (route-06) the register files' pins, 25 fF each and two
+  # to four to a leaf, took its slew to 120 ps at TT against 60. The slice's
+  # leaves carry one SRAM clock pin each and met the limit, so the slice is
+  # left as it was.
+  set leaf_driver ""
+  foreach driver_iterm [$best getITerms] {
+    if {[$driver_iterm isOutputSignal]} {
+      set leaf_driver [$driver_iterm getInst]
+    }
+  }
+  if {$level eq "top" && $leaf_driver ne "" && [regexp {^(BUF|INV)} [[$leaf_driver getMaster] getName]]} {
+    set copy [odb::dbInst_create $block [$leaf_driver getMaster] clock_memory_buffer_$memory_copies]
+    set copy_net [odb::dbNet_create $block clock_memory_net_$memory_copies]
+    incr memory_copies
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    lassign [$leaf_driver getLocation] copy_x copy_y
+    $copy setLocation $copy_x $copy_y
+    $copy setPlacementStatus PLACED
+    $iterm connect $copy_net
+    puts [format "%s/%s on %s, a copy (%s) of %s, the driver of %s %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$copy_net getName] [[$leaf_driver getMaster] getName] \
+      [$leaf_driver getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    continue
   }
   $iterm connect $best
   puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \

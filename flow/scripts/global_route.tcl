@@ -45,7 +45,13 @@ estimate_parasitics -global_routing
 # slew and capacitance keep 15% and setup 10 ps in hand. The same values read
 # the top's worst path 21 ps early against its extraction (rc-01, M6 and M7
 # wiring not fitted), so the top keeps 30 ps.
-repair_design -slew_margin 15 -cap_margin 15
+#
+# The top keeps 25% of slew in hand. Its worst slew miss in route-06,
+# u_tap.west_data[162] from the centre across slice 1 to slice 0, read 441 ps
+# in sign-off's extraction against 374 ps in this estimate on the saved
+# database, a ratio of 1.18, which 15% does not cover.
+set slew_margin [expr {$level eq "top" ? 25 : 15}]
+repair_design -slew_margin $slew_margin -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin [expr {$level eq "top" ? 30 : 10}] -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -54,6 +60,21 @@ repair_hold -hold_margin 10 -setup_margin 40
 global_route -start_incremental
 detailed_placement -max_displacement [expr {$level eq "top" ? {60 30} : {20 10}}]
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# SECOND DESIGN REPAIR
+# At the top the setup and hold repairs and the cells' legalization, up to
+# 60 um away, undid part of the first design repair: re-routed, route-06's
+# saved database read that net at 374 ps, over the 320 ps limit, after the
+# repair had left no slew miss in its own estimate. The top is repaired again
+# on the new route. The slice met every slew limit in route-06 and is left as
+# it was.
+if {$level eq "top"} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $slew_margin -cap_margin 15
+  global_route -start_incremental
+  detailed_placement -max_displacement {20 10}
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired2.rpt
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
