@@ -1,4 +1,4 @@
-# Run with yosys -c. Registers, macros, slices and clock gates are cut into
+# Run with yosys -c. Registers, macros and slices are cut into
 # inputs and outputs, so that ABC proves only combinational pairs.
 
 # SETTINGS
@@ -23,8 +23,11 @@ set out_dir [setting COMPARE_OUT]
 file mkdir $out_dir
 
 # CELL MODELS
-# The clock gates have no function in the Liberty files, so they are read as
-# boxes and cut like the macros.
+# The clock gates have no function in the Liberty files. Each is read as
+# CLK & (ENA | SE), the clock that it passes, so that a register's clock
+# compares as the root clock and its enable. As boxes they were cut points
+# named after the instance, and the top's copies of a gate (cts.tcl), on the
+# same clock and enable, matched nothing in the gold.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set gates {}
 foreach vt {LVT RVT SLVT} {
@@ -37,7 +40,7 @@ foreach vt {LVT RVT SLVT} {
   set text [read $file]
   close $file
   foreach {_ cell} [regexp -all -inline {cell \((ICG\w+)\)} $text] {
-    append gates "(* blackbox *) module $cell (input CLK, input ENA, input SE, output GCLK); endmodule\n"
+    append gates "module $cell (input CLK, input ENA, input SE, output GCLK); assign GCLK = CLK & (ENA | SE); endmodule\n"
   }
 }
 set file [open $out_dir/clock_gates.v w]

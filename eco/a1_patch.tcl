@@ -66,6 +66,32 @@ proc input_nets {inst} {
   return $nets
 }
 
+# The loads of a net and of the non-inverting buffers behind it (BUF, and
+# HB hold cells), which A0's repair stages put between a register and the
+# logic that it feeds. In route-06's top both kind_q outputs reach their NOR2
+# through a BUFx6f.
+proc buffered_loads {net} {
+  set loads {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach each $front {
+      foreach iterm [$each getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  return $loads
+}
+
 # Nets of the fan-in of a register's D pin, to the given depth in cells
 proc cone_nets {flop depth} {
   set nets [list [pin_net $flop D]]

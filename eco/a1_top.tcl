@@ -12,10 +12,11 @@ for {set bit 0} {$bit < 6} {incr bit} {
   dict set inputs own\[$bit\] [complement [pin_net [find_flop u_config.own_device_q\[$bit\]] QN]]
 }
 
-# kind_q == 3 is the NOR2 of the two kind QNs, which A0 has for config_beat
+# kind_q == 3 is the NOR2 of the two kind QNs, which A0 has for config_beat,
+# directly or through buffers
 set kind_loads {}
 foreach bit {0 1} {
-  lappend kind_loads [lmap iterm [[pin_net [find_flop u_incoming.kind_q\[$bit\]] QN] getITerms] {
+  lappend kind_loads [lmap iterm [buffered_loads [pin_net [find_flop u_incoming.kind_q\[$bit\]] QN]] {
     set inst [$iterm getInst]
     expr {[string match NOR2* [[$inst getMaster] getName]] ? $inst : [continue]}
   }]
