@@ -26,7 +26,7 @@ TOP_SDC   := flow/sdc/cge_top.sdc
 CI_DIR    := $(dir $(BUILD))ci
 comma     := ,
 
-.PHONY: signoff gds-slice gds-top
+.PHONY: signoff release gds-slice gds-top
 .PHONY: all slice top synth-slice synth-top place-slice place-top timing-slice timing-top \
         abstract-slice images ci-slice ci-flow check-floorplan check-floorplan-negative \
         check-global-place-negative ci-function check-a1-nets check-a1-nets-negative ci \
@@ -320,24 +320,58 @@ check-a1-nets-negative: $(SLICE_DIR)/synth.v $(TOP_DIR)/synth.v
 ci: ci-function ci-flow check-a1-nets ci-a1
 
 # SIGN-OFF
-# Both levels to GDS, the command on each (the slice first, since the top's
-# check of its levels reads the slice's run), then the project's own scripts.
-# Every step runs, and the target fails at the end if any of them failed.
+# Both levels of A0 to GDS and the command on each (the slice first, since
+# the top's check of its levels reads the slice's run), then the project's
+# own scripts; then A1 built from A0's routed databases by mk/a1_eco.mk, the
+# command on both A1 levels, the own scripts on the A1 netlists, the layer
+# comparison of A0 and A1, and the hand-off views of all four. Every step
+# runs, and the target fails at the end if any of them failed. A step whose
+# input was not built fails too.
 SIGNOFF_DIR = $(dir $(BUILD))signoff
 OWN_CHECKS  = scan-shift four-state flat-timing targets
+A1_CHECKS   = check-a1-equiv scan-shift-a1 four-state-a1 layer-compare
+
+signoff_level = $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) --record 2>&1 | tee $(SIGNOFF_DIR)/$$level.log; \
+  tail -n 1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"
+own_check = $(MAKE) --no-print-directory $$check 2>&1 | tee $(SIGNOFF_DIR)/$$check.log; \
+  [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$check"
 
 signoff: all
 	mkdir -p $(SIGNOFF_DIR)
 	failed=""; \
-	for level in cge_slice cge_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) --record 2>&1 | tee $(SIGNOFF_DIR)/$$level.log; \
-	  tail -n 1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	for level in cge_slice cge_top; do $(signoff_level); done; \
+	for check in $(OWN_CHECKS); do $(own_check); done; \
+	built=""; \
+	for level in slice top; do \
+	  $(MAKE) --no-print-directory a1-$$level 2>&1 | tee $(SIGNOFF_DIR)/a1_$$level.log; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then built="$$built $$level"; else failed="$$failed a1-$$level"; break; fi; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(SIGNOFF_DIR)/$$check.log || failed="$$failed $$check"; \
-	done; \
+	for level in $$built; do level=cge_$${level}_a1; $(signoff_level); done; \
+	for check in $(A1_CHECKS); do $(own_check); done; \
+	with_a1=""; \
+	if [ "$$built" = " slice top" ]; then with_a1="HANDOFF_A1=1"; else failed="$$failed handoff-a1"; fi; \
+	$(MAKE) --no-print-directory handoff $$with_a1 2>&1 | tee $(SIGNOFF_DIR)/handoff.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
+
+# RELEASE
+# After make signoff: the command's release bars on each level, each into a
+# folder of its own, and the verdicts as printed.
+RELEASE_DIR = $(dir $(BUILD))release
+
+release:
+	mkdir -p $(RELEASE_DIR)
+	rm -f $(RELEASE_DIR)/verdicts.txt
+	failed=""; \
+	for level in cge_slice cge_top cge_slice_a1 cge_top_a1; do \
+	  $(SIGNOFF) run signoff/$$level.toml --release -j $(NUM_CORES) --out $(RELEASE_DIR)/$$level 2>&1 \
+	    | tee $(RELEASE_DIR)/$$level.log; \
+	  echo "$$level: $$(tail -n 1 $(RELEASE_DIR)/$$level.log)" >> $(RELEASE_DIR)/verdicts.txt; \
+	  tail -n 1 $(RELEASE_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	cat $(RELEASE_DIR)/verdicts.txt; \
+	if [ -n "$$failed" ]; then echo "make release: not passed:$$failed"; exit 1; fi
 
 clean-slice:
 	rm -rf $(SLICE_DIR)

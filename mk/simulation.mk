@@ -5,7 +5,8 @@ SIM_TIMEOUT   ?=
 STDCELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 sim_env = SIM_JOBS=$(SIM_JOBS) SIM_TIMEOUT=$(SIM_TIMEOUT) STDCELL_MODELS=$(STDCELL_MODELS)
 
-.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-negative four-state four-state-negative
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-negative four-state four-state-negative \
+  scan-shift-a1 four-state-a1
 
 # SCAN SHIFT
 # SCAN_SHIFT_VIEW=chain simulates each chain on its own cone of the netlist,
@@ -66,9 +67,10 @@ scan-shift-negative:
 # netlists with the kit's cell models.
 FOUR_STATE_SLICE_NETLIST ?= $(SLICE_DIR)/synth.v
 FOUR_STATE_TOP_NETLIST   ?= $(TOP_DIR)/synth.v
+FOUR_STATE_RTL ?= rtl
 FOUR_STATE_DIR = $(SIM_DIR)/four_state
 
-four_state_rtl = mkdir -p $(2) && python3 -B tests/four_state/rtl_copy.py --rtl rtl --level $(1) --out $(2)/rtl $(3) && \
+four_state_rtl = mkdir -p $(2) && python3 -B tests/four_state/rtl_copy.py --rtl $(FOUR_STATE_RTL) --level $(1) --out $(2)/rtl $(3) && \
   $(sim_env) tests/four_state/run_four_state.sh rtl $(1) $(2) $(2)/rtl 2>&1 | tee $(2).log
 four_state_netlist = mkdir -p $(2) && \
   $(sim_env) tests/four_state/run_four_state.sh netlist $(1) $(2) $(3) 2>&1 | tee $(2).log
@@ -102,3 +104,23 @@ four-state-negative: $(FOUR_STATE_SLICE_NETLIST) $(FOUR_STATE_TOP_NETLIST)
 	grep -q '^FAIL four-state netlist top: unknown or wrong control outputs' $(FOUR_STATE_FAULT_DIR)/netlist_top.log
 	grep -Eq ' unknown in [1-9][0-9]* of [0-9]+ cycles after init' $(FOUR_STATE_FAULT_DIR)/netlist_top.log
 	echo "four-state rejected the netlist without the busy flag reset, as it should"
+
+# A1
+# The same two checks on the A1 levels (mk/a1.mk, mk/a1_eco.mk): scan shift
+# on the routed A1 netlists with their chain reports, four-state on the
+# patched RTL and on the A1 synthesis netlists, as A0's runs on its own, each
+# into sim_a1. On the routed netlists the slice's scan_out[2] and [3] read
+# unknown in the functional mode, since they carry the last flop of a chain,
+# one without reset (tried on the A1 slice of route-06); the routed A1
+# netlists are proven equal to the synthesis netlists with scan held off
+# (check-a1-equiv).
+SIM_A1_DIR = $(dir $(BUILD))sim_a1
+
+scan-shift-a1: $(A1_SLICE_DIR)/final.v $(A1_TOP_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift SIM_DIR=$(SIM_A1_DIR) \
+	  SCAN_SLICE_NETLIST=$(A1_SLICE_DIR)/final.v SCAN_SLICE_REPORT=$(A1_SLICE_DIR)/scan_chains.rpt \
+	  SCAN_TOP_NETLIST=$(A1_TOP_DIR)/final.v SCAN_TOP_REPORT=$(A1_TOP_DIR)/scan_chains.rpt
+
+four-state-a1: $(A1_SLICE_DIR)/synth.v $(A1_TOP_DIR)/synth.v $(A1_SRC)/patches.txt
+	$(MAKE) --no-print-directory four-state SIM_DIR=$(SIM_A1_DIR) FOUR_STATE_RTL=$(A1_SRC)/rtl \
+	  FOUR_STATE_SLICE_NETLIST=$(A1_SLICE_DIR)/synth.v FOUR_STATE_TOP_NETLIST=$(A1_TOP_DIR)/synth.v

@@ -3,9 +3,8 @@ cts-03: memory clock pins and the top's slew after global route
 
 Runs of the top's clock tree and global route at 4 threads on
 ``route-06``'s placed top (commit 1b4f3ea's placement, c8d8a3f's slice
-views), with the working copy that became the next commit. The figures
-are the stages' own estimates. Neither clock slew nor data slew is known
-before extraction, so the routed run (``route-07``) decides.
+views), with the working copy that became commit 9d7029c. The first figures are
+the stages' own estimates. A routed trial followed (below).
 
 Causes
 ------
@@ -66,5 +65,34 @@ Results
 
 A fresh global route of the saved database still finds five slew misses
 against the 320 ps limit, because it routes the long centre-to-slice nets
-differently from the incremental route that the repair saw. Whether the
-detailed route keeps them was not known when this run ended.
+differently from the incremental route that the repair saw.
+
+Routed trial
+------------
+
+The trial database was then routed (16 rounds at most, 6 threads, 25 min,
+peak 11.9 GB) and finished, and sign-off's parasitics, clocks, slack and
+electrical checks were run on it alone (``--only``, 6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``route-06``
+     - ``cts-03`` routed
+   * - clock slew at TT
+     - 120.0 ps, 31 pins over 60
+     - 19.3 ps, none over
+   * - setup at SS
+     - +19.6 ps
+     - +23.2 ps
+   * - hold at FF
+     - +2.7 ps
+     - +4.3 ps
+   * - data slew at SS
+     - 24 pins, worst 441 ps
+     - 8 pins, worst ``_13401_/Y`` 348.8 ps
+
+The clock fix holds. The slew misses fall to a third but remain, on the
+same kind of net, so ``cge_top:electrical`` stays open. Router, DRC, LVS
+and IR were not run on the trial.

@@ -14,9 +14,12 @@ gds = "build/flow/cge_slice_a1/final.gds"
 start = "build/flow/cge_slice/final.odb"
 keep = ["base_layers", "placement", "pins", "outline"]
 layers = ["M1"]
-# The ECO fills this with the spare cells that it uses.
-except = []
-reason = "A1 is a metal-only respin built from the spare groups placed in A0"
+# Sign-off counts the new V1 vias onto the changed pins as M1 changes and
+# names them by net. Those nets are the ECO's own (a1_*), the tie nets that
+# the used spares leave, and the gradient register inputs and the stale flag
+# that the patch reads or drives. A name of a spare cell matches no change.
+except = ["a1_*", "spare_g*_tie_*", "u_gradient.round_value_q*", "u_gradient.round_stale_q"]
+reason = "A1 is a metal-only respin built from the spare groups placed in A0. The nets listed gain or lose pins in the ECO and are rerouted, reaching their M1 pins by new V1 vias whose M1 lies inside the pins (eco/a1_vias.tcl); the layer comparison finds M1 equal"
 
 # MODES
 

@@ -14,9 +14,14 @@ gds = "build/flow/cge_top_a1/final.gds"
 start = "build/flow/cge_top/final.odb"
 keep = ["base_layers", "placement", "pins", "outline"]
 layers = ["M1"]
-# The ECO fills this with the spare cells that it uses.
-except = []
-reason = "A1 is a metal-only respin built from the spare groups placed in A0"
+# Sign-off counts the new V1 vias onto the changed pins as M1 changes and
+# names them by net. The ECO's own nets and the used spares' tie nets are
+# listed here. The A0 nets that the patch joins (its inputs, the STATUS
+# answer, the flop's clock leaf and scan neighbour) carry generated names
+# that change with each A0 route, so they are not listed, and the check
+# stays open for them (signoff/pending).
+except = ["a1_*", "spare_g*_tie_*"]
+reason = "A1 is a metal-only respin built from the spare groups placed in A0. The nets listed gain or lose pins in the ECO and are rerouted, reaching their M1 pins by new V1 vias whose M1 lies inside the pins (eco/a1_vias.tcl); the layer comparison finds M1 equal"
 
 # MODES
 
