@@ -1,234 +1,988 @@
 Integration notes
 =================
 
-``cge_top`` is a hard block of 461.97 x 92.61 um (``route-03``) with pins on
-its south, north and west edges. From west to east it holds the ToD strip
-(9.18 um), slice 0, an 8.1 um channel, slice 1, the centre (71.55 um) with the
-eight ``fakeregfile_64x64``, slice 2, a channel and slice 3. Each
-``cge_slice`` is 90.18 um square and contains four ``fakeram7_128x64``. Slices
-2 and 3 are mirrored, so every slice's pins face the centre. The slices route
-M1 to M5, and the top routes up to M7 with its own wires over the slices on M6
-and M7. The top's M8 and M9 mesh is fed at supply pins on M9. The top's LEF
-blocks every layer that it occupies over the whole die, so the chip cannot
-route across the block. Function, ports and registers are in the specification
-(``plan.rst``) and ``interface.rst``.
+``cge_top`` is delivered to the chip as one hard block. It holds four copies
+of the hard block ``cge_slice`` in a row, the eight ``fakeregfile_64x64``
+buffers in the centre between slices 1 and 2, and the time-of-day capture in
+a strip at the west end. Slices 0 and 1 are placed as drawn and slices 2 and
+3 mirrored about the y axis, so that every slice's pins face the centre. The
+chip sees only the top's pins, clocks and supplies. The slice's own figures
+are given for a hierarchical check of the top. Ports, registers and cycle
+relations are in the Interface document, and the requirements in the
+specification.
+
+Every figure below stands in a table with the run that made it. Today that
+is ``route-07``, ``make -j2 signoff NUM_CORES=8`` from an empty build at
+commit 23adcc5, read from sign-off's reports, the flow's outputs and the
+project's own checks. Constraints are quoted from the SDC and marked as such,
+since no run makes them.
+
+Outline and layers
+------------------
+
+The slice routes its signals on M2 to M5, and its grid uses M1 and M2 rails,
+an M4 ring and M5 straps. The top routes on M2 to M7, crossing the slices on
+M6 and M7, and adds M6 and M7 straps and an M8 and M9 mesh. The slice's LEF
+blocks every layer it uses over its whole die, so the top can cross it only
+on M6 and M7. The top's LEF is written by ``flow/scripts/abstract_top.tcl``
+in the same way, blocking every layer that the top occupies over its whole
+die. With the M8 and M9 mesh that is every metal, so the chip cannot route
+across the block and must reach its pins from outside the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cge_top``
+     - ``cge_slice``
+     - Run
+   * - die
+     - 461.97 x 92.61 um
+     - 90.18 x 90.18 um
+     - ``route-07``
+   * - core
+     - 459.81 x 90.45 um
+     - 88.02 x 88.02 um
+     - ``route-07``
+   * - highest signal layer routed
+     - M7
+     - M5
+     - ``route-07``
+   * - LEF obstructions
+     - M1 to M9 and the threshold-voltage layers, whole die
+     - M1 to M5 and the threshold-voltage layers, whole die
+     - ``route-07``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region of the top
+     - x from (um)
+     - x to (um)
+     - Run
+   * - west strip
+     - 0
+     - 10.26
+     - ``route-07``
+   * - ``u_slice0``, as drawn (N)
+     - 10.26
+     - 100.44
+     - ``route-07``
+   * - ``u_slice1``, as drawn (N)
+     - 108.54
+     - 198.72
+     - ``route-07``
+   * - centre, with the register files
+     - 198.72
+     - 272.43
+     - ``route-07``
+   * - ``u_slice2``, mirrored (FN)
+     - 272.43
+     - 362.61
+     - ``route-07``
+   * - ``u_slice3``, mirrored (FN)
+     - 370.71
+     - 460.89
+     - ``route-07``
+   * - every slice, y from and to, halo
+     - 1.104
+     - 91.284, halo 1.08 um
+     - ``route-07``
 
 Pins and budgets
 ----------------
 
-Pins are placed by ``flow/scripts/pins_top.tcl``. The 891 fabric pins are
-spread over the centre's south edge, alternately on M5 and M7 tracks, each
-bus by the position of its bit, so bit i of the incoming and outgoing credit
-beats sit side by side. ``core_clk`` is fixed in the middle of the centre's
-north edge, and the other north pins lie within the centre's span.
-``route-03`` still has the fabric pins in name order, because the spread by
-bit position (commit 35aef26) has not been routed yet.
+Pins are placed by ``flow/scripts/pins_top.tcl``. The fabric pins are spread
+evenly over the centre's south edge, alternately on M5 and M7 tracks, with
+each bus ordered by bit position, so that bit i of the incoming and outgoing
+credit beats sit side by side. The queue manager, clock, reset and scan pins
+lie on M5 over the centre's north edge, with ``core_clk`` fixed at its
+middle. The time-of-day pins lie on M4 at the south end of the west edge.
+The east edge has no pin.
 
-The budgets are those of ``flow/sdc/cge_top.sdc`` and the locked limits
-(``signoff/cge_top.limits.toml``). An input budget is the time taken outside
-before the pin, and an output budget the time needed outside after it. The
-minimum delay is 0 on every port, and every input is driven by a
-``BUFx4_ASAP7_75t_R``. In shift mode every budget is 3 ns and every output
-load 10 fF.
+.. list-table::
+   :header-rows: 1
 
-South edge (fabric, adjacent):
+   * - Edge
+     - Signal pins
+     - Layers
+     - Span (um)
+     - Closest pins (um)
+     - Run
+   * - south
+     - 891
+     - M5 and M7, alternately
+     - x 199.740 to 271.452
+     - 0.028 between layers, 0.144 on M5, 0.128 on M7
+     - ``route-07``
+   * - north
+     - 343
+     - M5
+     - x 198.732 to 272.412
+     - 0.048
+     - ``route-07``
+   * - west
+     - 50
+     - M4
+     - y 1.164 to 13.740
+     - 0.048
+     - ``route-07``
 
-=========================================  ====  =====  ======  ==================
-Port group                                 Dir   Width  Layer   Budget (func)
-=========================================  ====  =====  ======  ==================
-``fab_hdr_valid[3:0]``, ``fab_hdr_data``   in    196    M5, M7  310 ps
-``fab_cin_valid``, ``fab_cin_data``        in    331    M5, M7  310 ps
-``fab_stamp``, ``fab_stamp_valid``         out   33     M5, M7  310 ps, 4 fF
-``fab_cout_valid``, ``fab_cout_data``      out   331    M5, M7  310 ps, 4 fF
-=========================================  ====  =====  ======  ==================
+``flow/sdc/cge_top.sdc`` gives every port a maximum delay equal to its budget
+and a minimum delay of 0. An input budget is the time taken outside before
+the pin, and an output budget the time needed outside after it. Budgets
+count from the register clock pin nearest the mean clock arrival of the
+clock's registers at that corner (``at_mean_arrival`` in sign-off's SDC
+helpers, which adds a ``-reference_pin``), not from the clock pin. Every
+input is driven by a ``BUFx4_ASAP7_75t_R``. The tables give function mode,
+and "Scan" gives shift mode.
 
-North edge (queue manager across a channel, clock, reset and test):
+South edge, fabric:
 
-=========================================  ====  =====  ======  ==================
-Port group                                 Dir   Width  Layer   Budget (func)
-=========================================  ====  =====  ======  ==================
-``qm_credit_valid``, ``qm_credit_data``    in    65     M5      445 ps
-``qm_credit_ready``, ``qm_scale_*``        out   264    M5      445 ps, 10 fF
-``core_clk``                               in    1      M5      clock, 888.8 ps
-``core_rst_n``                             in    1      M5      888.8 ps to its synchronizer, no hold check
-``scan_en``, ``scan_mode``                 in    2      M5      445 ps (``core_clk``)
-``scan_in[3:0]``                           in    4      M5      445 ps (``core_clk``)
-``scan_out[3:0]``                          out   4      M5      445 ps, 10 fF (``core_clk``)
-``scan_in[4]``, ``scan_out[4]``            both  2      M5      445 ps, 10 fF (``tod_clk``)
-=========================================  ====  =====  ======  ==================
+.. list-table::
+   :header-rows: 1
 
-West edge (time-of-day source):
+   * - Port group
+     - Dir
+     - Pins
+     - Budget (SDC)
+     - Load (SDC)
+     - Clock
+   * - ``fab_hdr_valid[3:0]``, ``fab_hdr_data[191:0]``
+     - in
+     - 196
+     - 310 ps
+     -
+     - ``core_clk``
+   * - ``fab_cin_valid``, ``fab_cin_data[329:0]``
+     - in
+     - 331
+     - 310 ps
+     -
+     - ``core_clk``
+   * - ``fab_stamp[31:0]``, ``fab_stamp_valid``
+     - out
+     - 33
+     - 310 ps
+     - 4 fF
+     - ``core_clk``
+   * - ``fab_cout_valid``, ``fab_cout_data[329:0]``
+     - out
+     - 331
+     - 310 ps
+     - 4 fF
+     - ``core_clk``
 
-=========================================  ====  =====  ======  ==================
-Port group                                 Dir   Width  Layer   Budget (func)
-=========================================  ====  =====  ======  ==================
-``tod_clk``                                in    1      M4      clock, 4.0 ns
-``tod_rst_n``                              in    1      M4      888.8 ps to its synchronizer, no hold check
-``tod_time[47:0]``                         in    48     M4      2.2 ns (``tod_clk``)
-=========================================  ====  =====  ======  ==================
+North edge, queue manager, clock, reset and test:
 
-For a hierarchical check of ``cge_slice``, every slice pin lies on M4 on the
-slice's east edge, beside the east banks (``pins_slice.tcl``). Every slice
-port has 500 ps each way from the slice's own mean arrival, a minimum of 0
-and a 4 fF load (``flow/sdc/cge_slice.sdc``).
+.. list-table::
+   :header-rows: 1
 
-Clock latency
--------------
+   * - Port group
+     - Dir
+     - Pins
+     - Budget (SDC)
+     - Load (SDC)
+     - Clock
+   * - ``qm_credit_valid``, ``qm_credit_data[63:0]``
+     - in
+     - 65
+     - 445 ps
+     -
+     - ``core_clk``
+   * - ``qm_credit_ready``, ``qm_scale_valid``, ``qm_scale_device[5:0]``,
+       ``qm_scale_data[255:0]``
+     - out
+     - 264
+     - 445 ps
+     - 10 fF
+     - ``core_clk``
+   * - ``core_clk``
+     - in
+     - 1
+     - clock, 888.8 ps, pin at x 235.596 um
+     -
+     -
+   * - ``core_rst_n``
+     - in
+     - 1
+     - 888.8 ps maximum delay, no hold check
+     -
+     - none
+   * - ``scan_en``, ``scan_mode``, ``scan_in[3:0]``
+     - in
+     - 6
+     - 445 ps
+     -
+     - ``core_clk``
+   * - ``scan_out[3:0]``
+     - out
+     - 4
+     - 445 ps
+     - 10 fF
+     - ``core_clk``
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - in, out
+     - 2
+     - 445 ps
+     - 10 fF
+     - ``tod_clk``
+
+West edge, time of day:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Dir
+     - Pins
+     - Budget (SDC)
+     - Load (SDC)
+     - Clock
+   * - ``tod_clk``
+     - in
+     - 1
+     - clock, 4.0 ns
+     -
+     -
+   * - ``tod_rst_n``
+     - in
+     - 1
+     - 888.8 ps maximum delay, no hold check
+     -
+     - none
+   * - ``tod_time[47:0]``
+     - in
+     - 48
+     - 2.2 ns
+     -
+     - ``tod_clk``
+
+The register that each budget counts from, as sign-off's SDC reading chose
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``core_clk``, top
+     - ``u_scale.qm_scale_data[227]$_DFF_P_/CLK``
+     - ``u_outgoing.pending_q[44]$_SDFF_PN0_/CLK``
+     - ``u_time.local_q[41]$_SDFFE_PN0P_/CLK``
+     - ``route-07``
+   * - ``tod_clk``, top
+     - ``u_time.u_tod.time_q[1]$_DFF_P_/CLK``
+     - ``u_time.u_tod.time_q[1]$_DFF_P_/CLK``
+     - ``u_time.u_tod.time_q[1]$_DFF_P_/CLK``
+     - ``route-07``
+   * - ``core_clk``, slice
+     - ``g_pipe[0].u_pipe.data_row_q[1]$_DFF_P_/CLK``
+     - ``g_pipe[2].u_pipe.u_flags.half_flags_q[204]$_DFFE_PP_/CLK``
+     - ``g_pipe[1].u_pipe.u_flags.half_flags_q[143]$_DFFE_PP_/CLK``
+     - ``route-07``
+
+For a hierarchical check, every slice port lies on M4 on the slice's east
+edge, in the span left free by the east banks (``pins_slice.tcl``). Every
+slice port has the same budget in ``flow/sdc/cge_slice.sdc``, counted from
+the slice's own reference register above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - budget of every slice port, each way, and minimum
+     - 500 ps, 0
+     - SDC
+   * - load on every slice output
+     - 4 fF
+     - SDC
+   * - slice signal pins, layer
+     - 309, M4
+     - ``route-07``
+   * - span on the east edge
+     - y 24.780 to 65.388 um
+     - ``route-07``
+   * - closest pins
+     - 0.096 um
+     - ``route-07``
+
+Slack that sign-off found with these budgets (function mode). Sign-off does
+not report input paths apart from the others, so the setup figure covers
+them together with every internal path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cge_top``
+     - ``cge_slice``
+     - Run
+   * - setup WNS at SS, every path
+     - +23.2 ps
+     - +30.5 ps
+     - ``route-07``
+   * - worst output, setup at SS
+     - +70.2 ps (``qm_scale_data[58]``)
+     - +202.9 ps (``scan_out[3]``)
+     - ``route-07``
+   * - hold WNS at FF, every path
+     - +4.3 ps
+     - +1.0 ps
+     - ``route-07``
+   * - worst output, hold at FF
+     - +38.2 ps (``fab_cout_data[225]``)
+     - +38.9 ps (``cfg_rdata[7]``)
+     - ``route-07``
+   * - flat timing, paths into the slices
+     - +89.8 ps setup at SS, +2.3 ps hold at FF
+     -
+     - ``route-07``
+
+Clocks
+------
 
 ``core_clk`` enters at the north centre. ``flow/scripts/cts.tcl`` builds the
-top's register tree and gives each slice its own trunk, with repeaters every
-80 um, to a buffer at the slice's clock pin. The nearer slices are delayed to
-the latest pin, and then the pins or the tree's root are delayed until the
-slices' registers (pin arrival plus the slice view's insertion delay) lie
-within 13 ps of the top's registers' mean arrival. ``tod_clk`` has its own
-small tree in the west strip.
+top's register tree and gives each slice its own trunk, from a buffer at the
+port through evenly spaced repeaters to a buffer beside the slice's clock
+pin. The nearer slices are delayed to the latest pin. Then either the pins
+or the root of the register tree are delayed until the slices' registers
+(pin arrival plus the longest clock path of the slice's slow view) lie
+within half a delay buffer of the mean arrival at the top's registers.
 
-The SDC sources ``/opt/signoff/sdc.tcl`` and counts every port budget from
-``at_mean_arrival``, which picks the register clock pin nearest the mean
-arrival of the clock's registers at every corner. The budgets therefore
-assume that the neighbours' registers are clocked together with the block's
-mean register, about 375 ps after the ``core_clk`` pin at SS (``route-03``).
-Any difference in the chip's tree comes out of the budgets.
+The register files' clock pins are taken off the net while the tree is
+built. Each of the 16 pins then gets its own copy of the nearest leaf's
+driver (``clock_memory_buffer_0`` to ``_15``, BUFx8), placed beside that
+driver on the same input net and never behind a clock gate. The pin keeps
+the leaf's depth and adds no load to the leaf. ``tod_clk`` has its own small tree
+in the west strip. The two clocks are asynchronous, and every crossing is
+bounded by one core period with no hold check.
 
-===============================  ========  ===========================================
-Arrival from the pin, SS         Run       Value
-===============================  ========  ===========================================
-slice registers                  route-01  241 ps, skew 75 ps (identical in ``route-03``)
-top port registers               route-03  mean 375 ps, skew 67.3 ps against 44.4
-top against slice registers      route-03  339.8 to 456.8 against 404 to 436 ps,
-                                           skew up to 117.1 ps against 30
-top registers at 5%, 50%, 95%    cts-01    356.1, 381.4, 405.4 ps (tree stage)
-the same, flow of 35aef26        cts-02    377.5, 387.4, 416.2 ps (tree stage)
-===============================  ========  ===========================================
+Arrivals are counted from the block's own clock pin. Sign-off gives the
+figures of each level's own registers, and ``make targets`` those of the
+registers across the boundary between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``core_clk``, mean at the top's registers
+     - 380.5 ps
+     - 282.4 ps
+     - 228.1 ps
+     - ``route-07``
+   * - ``core_clk``, farthest of 1,189 port registers from that mean
+       (limit 44.4 ps)
+     - 44.2 ps
+     - 41.1 ps
+     - 40.1 ps
+     - ``route-07``
+   * - ``tod_clk``, mean at the top's registers
+     - 109.0 ps
+     - 80.1 ps
+     - 64.2 ps
+     - ``route-07``
+   * - ``tod_clk``, farthest of 49 port registers from that mean (limit 200
+       ps)
+     - 4.3 ps
+     - 2.9 ps
+     - 2.2 ps
+     - ``route-07``
+   * - slices' clock pins, over the four
+     - 160.3 to 178.8 ps
+     - 118.3 to 140.3 ps
+     - 94.6 to 118.7 ps
+     - ``route-07``
+   * - slices' port registers, over the four
+     - 377.4 to 414.9 ps
+     - 277.7 to 312.7 ps
+     - 221.0 to 255.6 ps
+     - ``route-07``
+   * - top's port registers facing the slices
+     - 363.5 to 424.6 ps
+     - 268.5 to 323.5 ps
+     - 216.1 to 268.3 ps
+     - ``route-07``
+   * - slice alone, mean at its registers from its pin
+     - 219.8 ps
+     - 161.5 ps
+     - 129.0 ps
+     - ``route-07``
+   * - slice alone, all registers from its pin
+     - 186.4 to 254.3 ps
+     - 136.3 to 188.6 ps
+     - 108.4 to 152.5 ps
+     - ``route-07``
+   * - slice alone, farthest of 270 port registers from the mean (limit
+       44.4 ps)
+     - 18.0 ps
+     - 13.5 ps
+     - 10.5 ps
+     - ``route-07``
+   * - slice view, shortest and longest clock path
+     - 151.4, 229.9 ps
+     - 115.7, 174.9 ps
+     - 95.1, 144.1 ps
+     - ``route-07``
+   * - top, worst clock slew (limit 60 ps)
+     - not measured
+     - 19.3 ps
+     - not measured
+     - ``route-07``
+   * - slice alone, worst clock slew (limit 60 ps)
+     - not measured
+     - 45.3 ps
+     - not measured
+     - ``route-07``
+
+The skew between the top's and the slices' port registers misses its limit
+(see "What is not signed off").
+
+The budgets assume that the registers on the far side of each port are
+clocked together with the reference register. The chip's tree must
+therefore balance those registers against the arrival at the ``core_clk``
+pin plus the mean in the table, at every corner, and not against the pin.
+A neighbour clocked earlier than that takes the difference from the
+output budgets and from the hold margin of the block's inputs, because the
+minimum delay is 0. A neighbour clocked later takes it from the input
+budgets and from its own hold margin on the block's outputs. The same holds
+for the ``tod_time`` source against the ``tod_clk`` mean. The block's SDC
+carries its own clock uncertainty on both clocks.
 
 Power and IR drop
 -----------------
 
-The specification splits the 3% static drop into 1% in a slice and 2% at the
-top, and the top's analysis draws each slice's power at its M5 supply pins.
-The figures are from ``route-03`` (sign-off and the target script).
+The top's VDD and VSS pins are M9 straps across the full height of the die,
+on which the chip's grid must land. Inside, the top's M6 straps land on the
+slices' M5 supply pins. Sign-off's analysis is static, with ideal supplies
+at the pins, and the top draws each slice's own measured power at the
+slice's M5 pins. The specification splits the static drop between the
+slice and the top, as the limits in the table show.
 
-==================  ==============  =============================================
-Figure              ``cge_slice``   ``cge_top``
-==================  ==============  =============================================
-power               29.1 mW         197.7 mW with the four slices
-static drop, VDD    0.20%           3.87%, misses 2%
-static drop, VSS    0.21%           3.58%, misses 2%
-==================  ==============  =============================================
+.. list-table::
+   :header-rows: 1
 
-Slice and top together reach 4.08% on VDD and 3.79% on VSS against 3%. The top
-is worst at its register files, but its cells reach 2.63% too, so its M8 and
-M9 mesh at a 21.6 um pitch is short. In ``ir-01`` a 10.8 um mesh with M5
-straps over the register files read 1.73% on VDD against 3.80% for the old
-grid. It is in the flow since commit 1997d53 but has not been routed.
+   * - Level
+     - Net
+     - Layer
+     - Straps
+     - Width, pitch
+     - Run
+   * - ``cge_top``
+     - VDD, VSS
+     - M9
+     - 43 each, VSS 3.2 um west of VDD
+     - 1.6 um, 10.8 um
+     - ``route-07``
+   * - ``cge_slice``
+     - VDD
+     - M5
+     - 29
+     - 0.12 um, 2.976 um
+     - ``route-07``
+   * - ``cge_slice``
+     - VSS
+     - M5
+     - 30
+     - 0.12 um, 2.976 um
+     - ``route-07``
 
-Scan chains
------------
+Sign-off gives power at TT in function mode only, on the bench's
+``workload`` run, from activity without cell delays (so glitch power is left
+out). The macros' power is what their Liberty states plus the fixed figure
+that the sign-off limits add for each (2.0 mW a bank, 2.5 mW a register
+file), so it is an estimate.
 
-The top has five chains and each slice four:
+.. list-table::
+   :header-rows: 1
 
-=====  =======  ============  =====================================================
-Chain  Level    Clock         Order
-=====  =======  ============  =====================================================
-0-3    top      ``core_clk``  ``scan_in[i]``, top flops, chain i of ``u_slice0`` to
-                              ``u_slice3``, ``scan_out[i]``
-4      top      ``tod_clk``   ``scan_in[4]``, the ``tod_clk`` flops, ``scan_out[4]``
-0-3    slice    ``core_clk``  ``scan_in[i]``, slice flops, ``scan_out[i]``
-=====  =======  ============  =====================================================
+   * - Figure
+     - ``cge_top``
+     - ``cge_slice``
+     - Run
+   * - supply of the analysis
+     - 0.7 V
+     - 0.7 V
+     - ``route-07``
+   * - power, TT, func, ``workload``
+     - 195.3 mW with the four slices
+     - 28.5 mW
+     - ``route-07``
+   * - of which slices
+     - 114.0 mW (four times the slice's run)
+     -
+     - ``route-07``
+   * - of which macros inside the level
+     - 69.6 mW (eight register files)
+     - 20.7 mW (four banks)
+     - ``route-07``
+   * - power at SS or FF, or in shift mode
+     - not measured
+     - not measured
+     -
 
-``flow/scripts/scan_stitch.tcl`` stitches them after global placement, in
-bands of equal count, and writes their lengths to ``scan_chains.rpt``. Every
-scan flop is an SDFH cell whose QN drives the next SI, so a chain with an odd
-number of flops inverts. ``scan_en`` enables shift and opens every clock
-gate, and ``scan_mode`` bypasses both reset synchronizers. In shift both are
-high and both clocks run at 100 MHz. In function mode both must be held low.
+.. list-table::
+   :header-rows: 1
 
-``make scan-shift`` (``tests/scan_shift/``) traces every chain through the
-final netlists and simulates it, checking its length and polarity. In
-``route-03`` it passed on the slice and on all five top chains, and flat
-timing passed shift at SS and FF.
+   * - Static drop
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - ``cge_slice``
+     - 0.20% (1.43 mV)
+     - 0.21% (1.50 mV)
+     - 1%
+     - ``route-07``
+   * - ``cge_top``, slices' power included
+     - 1.70% (11.9 mV, at ``u_slice2``)
+     - 1.54% (10.8 mV, at ``u_slice3``)
+     - 2%
+     - ``route-07``
+   * - slice share and top together
+     - 1.90%
+     - 1.76%
+     - 3%
+     - ``route-07``
+   * - dynamic drop, electromigration
+     - not measured
+     - not measured
+     -
+     -
+
+Scan
+----
+
+The top has five chains and each slice four. Chain i of the top runs from
+``scan_in[i]`` through the top's flops and then chain i of ``u_slice0`` to
+``u_slice3`` to ``scan_out[i]``. Chain 4 holds only the ``tod_clk`` flops.
+``flow/scripts/scan_stitch.tcl`` stitches them after global placement and
+writes ``scan_chains.rpt`` beside the final database. Every scan flop is an
+SDFH cell whose QN drives the next SI, so a chain can invert. The spare scan
+flops are in no chain, and their clock pins are tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flops
+     - Flops in each slice
+     - Stages, pin to pin
+     - Polarity
+     - Run
+   * - 0
+     - ``core_clk``
+     - 758
+     - 1,061
+     - 5,002
+     - non-inverting
+     - ``route-07``
+   * - 1
+     - ``core_clk``
+     - 758
+     - 1,061
+     - 5,002
+     - non-inverting
+     - ``route-07``
+   * - 2
+     - ``core_clk``
+     - 759
+     - 1,061
+     - 5,003
+     - inverting
+     - ``route-07``
+   * - 3
+     - ``core_clk``
+     - 759
+     - 1,062
+     - 5,007
+     - inverting
+     - ``route-07``
+   * - 4
+     - ``tod_clk``
+     - 101
+     -
+     - 101
+     - inverting
+     - ``route-07``
+   * - slice chains 0 to 2, 3
+     - ``core_clk``
+     -
+     - 1,061, 1,062
+     - 1,061, 1,062
+     - inverting, non-inverting
+     - ``route-07``
+   * - spare scan flops outside the chains
+     -
+     - 91
+     - 88
+     -
+     -
+     - ``route-07``
+
+In shift mode ``scan_en`` and ``scan_mode`` are both high. ``scan_en`` opens
+every clock gate, and ``scan_mode`` bypasses both reset synchronizers, so
+the tester drives the resets directly. In function mode both must be held
+low. No capture mode is constrained, so only function and shift are signed
+off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift mode
+     - Value
+     - Set by
+   * - both clocks
+     - 10 ns
+     - SDC
+   * - every port budget, minimum
+     - 3 ns, 0
+     - SDC
+   * - every output load
+     - 10 fF
+     - SDC
+   * - port registers from the clock mean
+     - at most 500 ps
+     - sign-off limit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift result
+     - ``cge_top``
+     - ``cge_slice``
+     - Run
+   * - setup WNS at SS
+     - +6,510 ps
+     - +6,455 ps
+     - ``route-07``
+   * - hold WNS at FF
+     - +4.3 ps
+     - +1.0 ps
+     - ``route-07``
+   * - ``make scan-shift`` on the final netlists
+     - five chains passed
+     - four chains passed
+     - ``route-07``
 
 Resets
 ------
 
-``core_rst_n`` and ``tod_rst_n`` are asynchronous at their pins and each
+``core_rst_n`` and ``tod_rst_n`` are asynchronous at their pins, and each
 passes a two-flop ``cge_reset_sync`` in its own domain. Registers take the
-synchronized reset as a synchronous reset, so the clock must run while reset
-is asserted. Each slice registers the top's synchronized core reset again.
+synchronized reset as a synchronous reset, so the clock must run while
+reset is asserted. Each slice registers the top's synchronized core reset
+once more. The SDC bounds each reset input by a maximum delay of one core
+period with no hold check, so the chip can drive it from any clock. No port
+accepts a transfer while the logic behind it is in reset.
 
-================  =====================  ==========================================
-Reset alone       Held low for           Effect
-================  =====================  ==========================================
-``core_rst_n``    4 ``core_clk`` cycles  Within three cycles every valid output and
-                                         ``qm_credit_ready`` are low. After release,
-                                         init runs for 136 cycles, and local time
-                                         stays invalid until a new ToD sample.
-``tod_rst_n``     4 ``tod_clk`` cycles   Nothing changes at the core ports, and
-                                         local time stays valid. The handshake
-                                         resumes two ``tod_clk`` cycles after
-                                         release.
-================  =====================  ==========================================
+The figures below are the specification's. The bench runs ``core_reset``
+and ``resets`` check them, and passed on the RTL and on the final netlists.
 
-No port accepts a transfer while the logic behind it is in reset. The rule is
-the specification's (``plan.rst``, "Reset of one domain alone"), and
-``interface.rst``, "Requests that meet", gives the cycles at the ports.
+.. list-table::
+   :header-rows: 1
 
-After reset, software should write ``OWN_DEVICE``, set ``EPOCH_SHIFT`` once
-before traffic, and read ``STATUS`` and the drop counters to see losses.
+   * - Reset alone
+     - Held low for at least
+     - Effect at the ports
+     - Checked in
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - Within 3 cycles ``fab_cout_valid``, ``qm_scale_valid``,
+       ``qm_credit_ready`` and ``fab_stamp_valid`` are low. After release,
+       init runs for 136 cycles, and ``qm_credit_ready`` rises at its end.
+       Local time stays invalid until a new ToD sample is loaded.
+     - ``route-07``
+   * - ``tod_rst_n``
+     - 4 ``tod_clk`` cycles
+     - Nothing changes at the core ports, and local time stays valid. The
+       handshake resumes 2 ``tod_clk`` cycles after release.
+     - ``route-07``
+
+After a core reset, software should write ``OWN_DEVICE``, set
+``EPOCH_SHIFT`` once before traffic, and read ``STATUS`` and the drop
+counters to see losses. Changing ``EPOCH_SHIFT`` with traffic flowing can
+misjudge pairs that were idle at the time.
 
 A1 revision
 -----------
 
-A1 is a metal-only respin of A0 with two changes (``interface.rst``, "A1
-revision"):
+A1 is a metal-only respin of A0. ``make a1`` (``mk/a1_eco.mk``) builds it
+from each level's routed A0 database, wiring the logic of
+``eco/a1_gradient.patch`` (slice) and ``eco/a1_own_id.patch`` (top) into
+spare cells and rerouting only the changed nets. Its sign-off configurations
+require A0's base layers, placement, pins and outline, and
+``make layer-compare`` checks every layer below M2 against A0. A chip can
+therefore take A1 in place of A0 without a change to its floorplan or grid.
+The Interface document, section "A1 revision", gives the cycle relations.
 
-- ``eco/a1_gradient.patch`` (slice). A stale sample reports a zero gradient.
-  The eight gradient register inputs are gated with the stale flag.
-- ``eco/a1_own_id.patch`` (top). Bit 8 of ``STATUS`` sets when an incoming
-  beat of kind 0, 1 or 2 carries ``OWN_DEVICE`` in its device field. A0 reads
-  0 there. Software should read ``STATUS`` once after writing ``OWN_DEVICE``.
+.. list-table::
+   :header-rows: 1
 
-A1 has the same pins, outline and views as A0, except the Liberty timing of
-the changed paths. Its sign-off configurations require A0's base layers,
-placement, pins and outline, and ``make layer-compare`` checks every layer
-below M2 against A0. ``make a1`` builds A1's layout with ECO scripts from each
-level's routed A0 database, wiring the patch logic into spare cells and
-rerouting only the changed nets. No recorded run has built A1 yet.
+   * - Item
+     - A0
+     - A1
+   * - gradient of a stale sample (its epoch more than one after the
+       previous sample of its pair), on the slice's ``grd_value`` and in the
+       outgoing credit byte
+     - taken against the stale epoch-start value
+     - 0
+   * - ``STALE_COUNT`` and the record update
+     - as specified
+     - the same
+   * - ``STATUS`` bit 8
+     - reads 0
+     - sets when an incoming beat of kind 0, 1 or 2 carries ``OWN_DEVICE``
+       in its device field, cleared by a read and by a core reset, kept by
+       a ToD reset
+   * - ``ID`` register
+     - 0x43474530
+     - the same, so software cannot tell the revisions apart by it
+   * - registers
+     - as built
+     - the slice adds none (its gradient register inputs are gated). The
+       top's flag is a spare scan flop, moved onto an ungated clock leaf
+       and into a ``core_clk`` chain
+   * - pins, outline, LEF, supply pins
+     - as above
+     - the same
+   * - Liberty, netlist, SPEF, chain report
+     - as built
+     - new, since the changed paths and one top chain differ
+
+``OWN_DEVICE`` is 0 after a core reset, so in A1 a beat from device 0 sets
+bit 8 until software writes ``OWN_DEVICE``. Software should read ``STATUS``
+once after that write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cge_slice``
+     - ``cge_top``
+     - Run
+   * - spare cells used
+     - 16
+     - 20 and one scan flop
+     - ``route-07``
+   * - nets rerouted
+     - 32
+     - 53
+     - ``route-07``
+   * - final netlist against the A1 synthesis
+     - 13,082 points, none differ
+     - 12,196 points, none differ
+     - ``route-07``
+   * - XOR polygons below M2 against A0
+     - 0
+     - 0
+     - ``route-07``
+   * - new router markers in the checked squares
+     - 0 (25 before and after)
+     - 1 (116 before, 117 after)
+     - ``route-07``
+   * - chain that took the flag flop
+     -
+     - chain 2, 759 top flops in A0 and 760 in A1
+     - ``route-07``
+   * - scan shift and four-state on the A1 netlists
+     - four chains passed, four-state passed
+     - five chains passed, four-state passed
+     - ``route-07``
+   * - ``make a1``
+     - built
+     - stopped at the router check
+     - ``route-07``
+
+The top's new marker is a Min Width on M2 at (255.370, 63.090) um, on the
+ECO's own net ``a1_seen``. ``make a1-top`` stops there, so the A1 top has
+no sign-off report and no hand-off views. Its netlist, GDS and chain report
+were written before the router check, and the rows above that cover them
+were run on those files.
 
 Hand-off views
 --------------
 
 ``make handoff`` (``mk/handoff.mk``) collects each level in
-``build/handoff/<level>/``, and with ``HANDOFF_A1=1`` the A1 levels in
-``build/handoff/<level>_a1/``. Each folder contains the GDS, the LEF, the
-Liberty at slow, typical and fast (func mode), the final netlist, sign-off's
-SPEF at SS, TT and FF, an SDC for func and for shift at each of those corners,
-and a ``MANIFEST`` with the size, SHA-256 and source of every file and the
-sign-off verdict. The collection fails unless sign-off's report records the
-same GDS. Every SDC is written from the same ``flow/sdc/<design>.sdc``, read
-after that corner's SPEF, because the budgets count from each corner's mean
-arrival and the reference register can differ between corners. No recorded
-run has collected the hand-off yet.
+``build/handoff/<level>/``. With ``HANDOFF_A1=1`` it adds the A1 levels in
+``build/handoff/cge_slice_a1/`` and ``build/handoff/cge_top_a1/``. The SDC
+files are first written into ``build/handoff/work/<level>/``. The
+collection fails unless the level's sign-off report records the same GDS,
+so the SPEF files are the ones that sign-off timed. Each folder contains the
+files below, named after the design (``cge_top`` or ``cge_slice``), and a
+``MANIFEST`` with the size, SHA-256 and source of every file and the
+sign-off verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made from
+   * - ``<design>.gds``
+     - layout
+     - the flow's ``final.gds``
+   * - ``<design>.lef``
+     - abstract, obstructions as described above
+     - ``abstract_top.tcl`` (top), ``abstract.tcl`` (slice)
+   * - ``<design>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model, function mode
+     - ``write_timing_model`` on the flow's SPEF, with an SDC without its
+       driving cells
+   * - ``<design>.v``
+     - final netlist
+     - the flow's ``final.v``
+   * - ``<design>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics
+     - sign-off's extraction
+   * - ``<design>_func_SS.sdc`` to ``<design>_shift_FF.sdc``
+     - constraints, one for each mode and corner
+     - ``write_sdc`` of ``flow/sdc/<design>.sdc`` read after that corner's
+       SPEF
+
+Every mode and corner has its own SDC because the reference register of the
+budgets can differ between corners, as the table in "Pins and budgets"
+shows. The drivers and loads in these files are the block's assumptions,
+which the chip's own context replaces. Sign-off's extraction uses one set
+of RC rules for every corner, so the three SPEF files of a level are
+identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+     - Verdict in ``MANIFEST``
+     - Run
+   * - ``build/handoff/cge_slice/``
+     - 15 and ``MANIFEST``
+     - PASS
+     - ``route-07``
+   * - ``build/handoff/cge_top/``
+     - 15 and ``MANIFEST``
+     - OPEN
+     - ``route-07``
+   * - ``build/handoff/cge_slice_a1/``, ``cge_top_a1/``
+     - not collected, since ``make a1-top`` stopped
+     -
+     - ``route-07``
 
 What is not signed off
 ----------------------
 
-Neither level is signed off. ``README.rst`` gives the current status, and
-``signoff/pending`` lists the open checks with sign-off's figures on
-``route-03`` (slice from commit 8cfa548, top from 6cfb749). Commits 1997d53
-and 35aef26, which change hold repair, the top's grid, tree and fabric pins,
-have not been routed yet.
+.. list-table::
+   :header-rows: 1
 
-- ``cge_slice`` misses slack (setup -43.4 ps at SS on 343 endpoints, on pipe
-  paths that routing lengthened after the last repair) and electrical (396
-  slew misses at SS). The repair on the routed database (``eco-02``) has not
-  converged.
-- ``cge_top`` misses slack (setup -103.7 ps at SS, hold -11.6 ps at FF),
-  electrical (245 slew misses), clocks (port skew 67.3 ps), IR drop, and the
-  level check while the slice fails. Its route ends at 479 violations, 68 DRC
-  markers and 56 LVS shorts, nearly all in the 20 x 20 um at the centre's
-  south-west corner, where about 2,000 hold buffers on the fabric inputs
-  fill the rows.
-- Across the levels, the top-to-slice skew (117.1 ps), flat timing (-103.7
-  ps setup, -19.9 ps hold into slice 0) and the IR split (4.08%) miss. The
-  locked cell counts are twice the specification's estimates.
+   * - Level
+     - Verdict
+     - Run
+   * - ``cge_slice``
+     - ``SIGNOFF PASS``, 27 checks passed
+     - ``route-07``
+   * - ``cge_top``
+     - ``SIGNOFF OPEN``, 27 passed, open on electrical
+     - ``route-07``
+   * - ``cge_slice_a1``
+     - ``SIGNOFF PASS``, 28 checks passed
+     - ``route-07``
+   * - ``cge_top_a1``
+     - not signed off, since ``make a1-top`` stopped
+     - ``route-07``
+
+``make signoff`` ended with ``not passed: cge_top targets a1-top
+handoff-a1``. ``make targets`` failed only on the skew between the top's
+and the slices' port registers. The flat timing, scan shift, four-state, A1
+equivalence and layer comparison passed.
+
+The open rows of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Figure
+     - Limit
+     - Run
+   * - ``cge_top:electrical``
+     - 8 pins over the slew limit at SS in both modes, worst ``_13401_/Y``
+       at 348.8 ps, none at TT or FF. Each drives a net from the centre to
+       a pair of slices, seven of them from an INVx2 or INVx3
+     - 320 ps
+     - ``route-07``
+   * - ``clock_skew_top_slice``
+     - skew between the top's and the slices' port registers 54.9 ps at
+       SS, 50.8 ps at TT, 49.8 ps at FF, worst against ``u_slice3``. The
+       top's own port registers facing ``u_slice3`` span 54.9 ps at SS
+       (369.7 to 424.6 ps) against the slice's 19.0 ps
+     - 30 ps
+     - ``route-07``
+   * - ``cge_top_a1:electrical``
+     - the A0 top's slew misses, which the metal-only A1 keeps. Not
+       measured in ``route-07``, since the A1 top was not signed off
+     - 320 ps
+     -
+   * - ``cge_top_a1:frozen``
+     - the A0 nets that the patch joins gain V1 vias onto their pins, and
+       their generated names change with each A0 route, so
+       ``frozen.except`` lists only the ECO's own nets and the spare tie
+       nets. The layer comparison stands in for M1 and found every layer
+       below M2 equal
+     -
+     - ``route-07``
+   * - ``cells_lock``
+     - the locked ``cells`` figures (44,000 slice, 30,000 top) are twice the
+       specification's estimates (22,000 and 15,000). Synthesis gave 23,626
+       and 15,125 cells
+     -
+     - ``route-07``
+
+The top's design repair at global route keeps 25% of slew in hand and runs
+a second time after the incremental route. Between ``route-06`` and
+``route-07`` this took the top's slew misses from 24 pins to 8, and the
+copies of the leaf drivers took its worst clock slew at TT from 120.0 ps to
+19.3 ps.
+
+Sign-off's checks also have limits of coverage that the chip team should
+know:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``cge_top``
+     - ``cge_slice``
+     - Run
+   * - DRC deck, windows checked
+     - 94 of 470
+     - 36 of 100
+     - ``route-07``
+   * - DRC markers in rules that stock blocks break too, not judged
+     - 70,480
+     - 15,666
+     - ``route-07``
+   * - LVS
+     - metal and vias traced to the cells' pins, no devices extracted, the
+       register files and slices taken as their LEF pins
+     - the same, the banks taken as their LEF pins
+     - ``route-07``
+   * - antenna
+     - not checked (the kit has no antenna rules)
+     - not checked
+     - ``route-07``
+
+Not done at all:
+
+- The A1 top has not been signed off, and no A1 hand-off views have been
+  collected.
+- Sign-off's release bars (``make release``) have not been run on any
+  level.

@@ -219,6 +219,57 @@ Runs
      - 0
      - 0 (router), passed
      - 462.0 x 92.6 um
+   * - ``cts-03``
+     - 9d7029c work tree (route-06 placement and slice views)
+     - top
+     - detailed route (trial, 16 rounds), sign-off parasitics, clocks,
+       slack and electrical only
+     - +23.2 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0 (router), DRC not run
+     - 462.0 x 92.6 um
+   * - ``a1-03``
+     - 28f00cd to 0f014eb (route-06 A0)
+     - slice A1
+     - ECO, views, router check; frozen alone
+     - not timed
+     - not timed
+     - not timed
+     - 0 (ECO route)
+     - 0 new markers, layers below M2 equal
+     - 90.2 x 90.2 um
+   * - ``a1-03``
+     - 28f00cd to 0f014eb (route-06 A0)
+     - top A1
+     - ECO and splice; stopped at 4 new router markers
+     - not timed
+     - not timed
+     - not timed
+     - 0 (ECO route)
+     - 4 new markers
+     - 462.0 x 92.6 um
+   * - ``route-07``
+     - 23adcc5, empty build (release 1.0)
+     - slice
+     - GDS, SIGNOFF PASS; A1 SIGNOFF PASS
+     - +30.5 ps
+     - 0
+     - +1.0 ps
+     - 0
+     - 0 (router), passed
+     - 90.2 x 90.2 um
+   * - ``route-07``
+     - 23adcc5, empty build (release 1.0)
+     - top
+     - GDS, SIGNOFF OPEN (8 slew pins); A1 stopped at 1 new router marker
+     - +23.2 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0 (router), passed
+     - 462.0 x 92.6 um
 
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little
