@@ -130,7 +130,7 @@ nets.
      - equivalence passed (``check-a1-equiv``); sign-off not run by make
    * - setup SS, hold FF
      - +30.5 ps, +1.0 ps
-     - A1TOP_TIMING
+     - +17.1 ps, +4.3 ps (by hand, below)
 
 The top's new marker is a Min Width on M2 at (255.370, 63.090) to
 (255.379, 63.108) um, exactly the patch rectangle that the router added
@@ -139,6 +139,17 @@ via's M2 enclosure (-14 to +14 nm). The router's own session reported no
 violation. On ``route-06``'s top (``a1-03``) the same step left a spacing
 marker on another net. The cause was not found in this session, so the A1
 top is not signed off.
+
+``signoff run signoff/cge_top_a1.toml -j 6`` was then run by hand, outside
+make and without ``--record``, on the A1 top that ``make a1-top`` had left
+(its spliced database, GDS, netlist and views were written before the
+router check). It ended ``SIGNOFF FAIL cge_top_a1: 27 passed; failed:
+record; open: frozen, electrical``. Routing (0 violations, 0 shorts, 0
+opens), DRC, LVS, equivalence and clocks passed; frozen is open on 20 M1
+changes of generated A0 nets (``_00498_``, ``_00587_`` and 18 more), as
+``signoff/pending`` lists; electrical is A0's 8 slew pins (worst 348.9 ps);
+record fails because ``runs/signoff.csv`` has no row for ``cge_top_a1``.
+Setup +17.1 ps at SS, hold +4.3 ps at FF, IR drop 1.70%, 195.3 mW.
 
 Hand-off
 --------
