@@ -982,7 +982,8 @@ know:
 
 Not done at all:
 
-- The A1 top has not been signed off, and no A1 hand-off views have been
-  collected.
-- Sign-off's release bars (``make release``) have not been run on any
-  level.
+- The A1 top was not signed off by ``make signoff`` (a by-hand run is in
+  ``runs/route-07.rst``), and no A1 hand-off views have been collected.
+- Sign-off's release bars ran on ``cge_slice``, ``cge_slice_a1`` (both
+  SIGNOFF PASS) and ``cge_top`` (SIGNOFF FAIL on electrical), not on
+  ``cge_top_a1``.
