@@ -136,7 +136,9 @@ The top's new marker is a Min Width on M2 at (255.370, 63.090) to
 (255.379, 63.108) um, exactly the patch rectangle that the router added
 beside the VIA12 of ``a1_seen`` (``RECT ( -23 -9 -14 9 )``), which abuts the
 via's M2 enclosure (-14 to +14 nm). The router's own session reported no
-violation. On ``route-06``'s top (``a1-03``) the same step left a spacing
+violation, and the same patch shape beside a VIA12 occurs 161 times in
+A0's routed top, where the check finds no marker. On ``route-06``'s top
+(``a1-03``) the same step left a spacing
 marker on another net. The cause was not found in this session, so the A1
 top is not signed off.
 
