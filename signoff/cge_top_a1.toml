@@ -15,12 +15,15 @@ start = "build/flow/cge_top/final.odb"
 keep = ["base_layers", "placement", "pins", "outline"]
 layers = ["M1"]
 # Sign-off counts the new V1 vias onto the changed pins as M1 changes and
-# names them by net. The ECO's own nets and the used spares' tie nets are
-# listed here. The A0 nets that the patch joins (its inputs, the STATUS
-# answer, the flop's clock leaf and scan neighbour) carry generated names
-# that change with each A0 route, so they are not listed, and the check
-# stays open for them (signoff/pending).
-except = ["a1_*", "spare_g*_tie_*"]
+# names them by net. The list holds the ECO's own nets, the used spares' tie
+# nets and the A0 nets that the patch joins (its inputs, the STATUS answer,
+# the flop's clock leaf and scan neighbour). Those A0 names come from
+# synthesis, repair and the clock tree, and a change to the A0 flow ahead of
+# the global route can rename them: the check then fails on the new names.
+except = ["a1_*", "spare_g*_tie_*",
+  "_00498_", "_00587_", "_00588_", "_00589_", "_00590_", "_00591_", "_02871_", "_05904_",
+  "_06122_", "_06123_", "_06308_", "_06340_", "_06344_", "_06347_", "_06350_", "_06353_",
+  "_10635_", "net6300", "net7717", "clknet_leaf_33_core_clk_regs"]
 reason = "A1 is a metal-only respin built from the spare groups placed in A0. The nets listed gain or lose pins in the ECO and are rerouted, reaching their M1 pins by new V1 vias whose M1 lies inside the pins (eco/a1_vias.tcl); the layer comparison finds M1 equal"
 
 # MODES
