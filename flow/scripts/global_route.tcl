@@ -71,54 +71,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 if {$level eq "top"} {
   estimate_parasitics -global_routing
   repair_design -slew_margin $slew_margin -cap_margin 15
-
   global_route -start_incremental
   detailed_placement -max_displacement {20 10}
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired2.rpt
-
-  # DRIVERS OF THE SLICE BUSES
-  # The repair leaves about a hundred INVx2 and INVx3 drivers above its own
-  # slew margin (route-07: 96 pins at 240 to 273 ps in this estimate). Each
-  # drives a net from the centre over one slice to the pins of two, and a
-  # buffer cannot sit over the slice. Such a driver is sized up a step at a
-  # time, and the nets are routed again, until none is left above 70% of
-  # the limit: the worst of them, _13401_, read 348.8 ps extracted against
-  # 268.8 ps here, a ratio of 1.30.
-  set slew_target [expr {320.0 * 0.70}]
-  for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -global_routing
-    set resized 0
-    foreach inst [$block getInsts] {
-      set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || ![regexp {^(INV|BUF)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> kind size vt]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
-        continue
-      }
-      set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
-      set slew [get_property [get_pins -of_objects $cell -filter "direction==output"] slew_max]
-      if {![string is double -strict $slew] || $slew <= $slew_target} {
-        continue
-      }
-      set ladder [expr {$kind eq "INV" ? {3 4 5 6 8 11 13} : {3 4 5 6f 8 10 12f 16f 24}}]
-      foreach step $ladder {
-        if {[string trimright $step f] > $size} {
-          replace_cell $cell [lindex [get_lib_cells ${kind}x${step}_ASAP7_75t_$vt] 0]
-          incr resized
-          break
-        }
-      }
-    }
-    puts "slice bus drivers: round $round, $resized sized up"
-    if {$resized == 0} {
-      break
-    }
-    global_route -start_incremental
-    detailed_placement -max_displacement {20 10}
-    global_route -end_incremental
-  }
 }
 check_placement -verbose
 
