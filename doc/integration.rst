@@ -11,10 +11,12 @@ are given for a hierarchical check of the top. Ports, registers and cycle
 relations are in the Interface document, and the requirements in the
 specification.
 
-Every figure below stands in a table with the run that made it. Today that
-is ``route-07``, ``make -j2 signoff NUM_CORES=8`` from an empty build at
-commit 23adcc5, read from sign-off's reports, the flow's outputs and the
-project's own checks. Constraints are quoted from the SDC and marked as such,
+Every figure below stands in a table with the run that made it. A0's
+figures are from ``route-07``, ``make -j2 signoff NUM_CORES=8`` from an
+empty build at commit 23adcc5, which ``route-09`` (release 1.0, commit
+2f5dd5a) rebuilt and signed off again with the same figures. A1's are from
+``route-09``. All are read from sign-off's reports, the flow's outputs and
+the project's own checks. Constraints are quoted from the SDC and marked as such,
 since no run makes them.
 
 Outline and layers
@@ -789,8 +791,8 @@ once after that write.
      - ``route-07``
    * - new router markers in the checked squares
      - 0 (25 before and after)
-     - 1 (116 before, 117 after)
-     - ``route-07``
+     - 0 (116 before and after)
+     - ``route-09``
    * - chain that took the flag flop
      -
      - chain 2, 759 top flops in A0 and 760 in A1
@@ -799,16 +801,19 @@ once after that write.
      - four chains passed, four-state passed
      - five chains passed, four-state passed
      - ``route-07``
-   * - ``make a1``
-     - built
-     - stopped at the router check
-     - ``route-07``
+   * - sign-off
+     - ``SIGNOFF PASS``, 29 checks, frozen and equivalence among them
+     - ``SIGNOFF OPEN``, 29 checks, open on electrical (A0's slew misses)
+     - ``route-09``
+   * - setup at SS, hold at FF
+     - +30.5 ps, +1.0 ps
+     - +17.1 ps, +4.3 ps
+     - ``route-09``
 
-The top's new marker is a Min Width on M2 at (255.370, 63.090) um, on the
-ECO's own net ``a1_seen``. ``make a1-top`` stops there, so the A1 top has
-no sign-off report and no hand-off views. Its netlist, GDS and chain report
-were written before the router check, and the rows above that cover them
-were run on those files.
+In ``route-07`` the A1 top stopped at one new marker of the router check,
+a Min Width on a patch of the ECO's net ``a1_seen`` that only touched its
+via. The splice now widens such patches over the via, which leaves the
+drawn metal as it was (``runs/a1-04.rst``).
 
 Hand-off views
 --------------
@@ -867,15 +872,19 @@ identical.
    * - ``build/handoff/cge_slice/``
      - 15 and ``MANIFEST``
      - PASS
-     - ``route-07``
+     - ``route-09``
    * - ``build/handoff/cge_top/``
      - 15 and ``MANIFEST``
      - OPEN
-     - ``route-07``
-   * - ``build/handoff/cge_slice_a1/``, ``cge_top_a1/``
-     - not collected, since ``make a1-top`` stopped
-     -
-     - ``route-07``
+     - ``route-09``
+   * - ``build/handoff/cge_slice_a1/``
+     - 15 and ``MANIFEST``
+     - PASS
+     - ``route-09``
+   * - ``build/handoff/cge_top_a1/``
+     - 15 and ``MANIFEST``
+     - OPEN
+     - ``route-09``
 
 What is not signed off
 ----------------------
@@ -887,22 +896,22 @@ What is not signed off
      - Verdict
      - Run
    * - ``cge_slice``
-     - ``SIGNOFF PASS``, 27 checks passed
-     - ``route-07``
-   * - ``cge_top``
-     - ``SIGNOFF OPEN``, 27 passed, open on electrical
-     - ``route-07``
-   * - ``cge_slice_a1``
      - ``SIGNOFF PASS``, 28 checks passed
-     - ``route-07``
+     - ``route-09``
+   * - ``cge_top``
+     - ``SIGNOFF OPEN``, 28 passed, open on electrical
+     - ``route-09``
+   * - ``cge_slice_a1``
+     - ``SIGNOFF PASS``, 29 checks passed
+     - ``route-09``
    * - ``cge_top_a1``
-     - not signed off, since ``make a1-top`` stopped
-     - ``route-07``
+     - ``SIGNOFF OPEN``, 29 passed, open on electrical
+     - ``route-09``
 
-``make signoff`` ended with ``not passed: cge_top targets a1-top
-handoff-a1``. ``make targets`` failed only on the skew between the top's
-and the slices' port registers. The flat timing, scan shift, four-state, A1
-equivalence and layer comparison passed.
+``make signoff`` ended with ``not passed: cge_top targets cge_top_a1``. ``make targets`` failed only on
+the skew between the top's and the slices' port registers. The flat
+timing, scan shift, four-state, A1 equivalence and layer comparison
+passed.
 
 The open rows of ``signoff/pending``:
 
@@ -923,22 +932,16 @@ The open rows of ``signoff/pending``:
      - skew between the top's and the slices' port registers 54.9 ps at
        SS, 50.8 ps at TT, 49.8 ps at FF, worst against ``u_slice3``. The
        top's own port registers facing ``u_slice3`` span 54.9 ps at SS
-       (369.7 to 424.6 ps) against the slice's 19.0 ps
+       (369.7 to 424.6 ps) against the slice's 19.0 ps. Five slice 3
+       flags that legalization puts in the east channel make the tail
+       (``runs/cts-04.rst``)
      - 30 ps
-     - ``route-07``
+     - ``route-07``, ``route-09``
    * - ``cge_top_a1:electrical``
-     - the A0 top's slew misses, which the metal-only A1 keeps. Not
-       measured in ``route-07``, since the A1 top was not signed off
+     - the A0 top's slew misses, which the metal-only A1 keeps: 8 pins,
+       worst ``_13401_/Y`` at 348.9 ps
      - 320 ps
-     -
-   * - ``cge_top_a1:frozen``
-     - the A0 nets that the patch joins gain V1 vias onto their pins, and
-       their generated names change with each A0 route, so
-       ``frozen.except`` lists only the ECO's own nets and the spare tie
-       nets. The layer comparison stands in for M1 and found every layer
-       below M2 equal
-     -
-     - ``route-07``
+     - ``route-09``
    * - ``cells_lock``
      - the locked ``cells`` figures (44,000 slice, 30,000 top) are twice the
        specification's estimates (22,000 and 15,000). Synthesis gave 23,626
@@ -950,7 +953,9 @@ The top's design repair at global route keeps 25% of slew in hand and runs
 a second time after the incremental route. Between ``route-06`` and
 ``route-07`` this took the top's slew misses from 24 pins to 8, and the
 copies of the leaf drivers took its worst clock slew at TT from 120.0 ps to
-19.3 ps.
+19.3 ps. Sizing the drivers of the remaining nets (``route-08``) left one
+pin over but broke flat hold at FF by 1.1 ps, and was reverted
+(``runs/slew-01.rst``).
 
 Sign-off's checks also have limits of coverage that the chip team should
 know:
@@ -980,10 +985,8 @@ know:
      - not checked
      - ``route-07``
 
-Not done at all:
-
-- The A1 top was not signed off by ``make signoff`` (a by-hand run is in
-  ``runs/route-07.rst``), and no A1 hand-off views have been collected.
-- Sign-off's release bars ran on ``cge_slice``, ``cge_slice_a1`` (both
-  SIGNOFF PASS) and ``cge_top`` (SIGNOFF FAIL on electrical), not on
-  ``cge_top_a1``.
+Sign-off's release bars (``signoff run --release``) ran on all four
+levels in ``route-09``: ``cge_slice`` SIGNOFF PASS (29 passed),
+``cge_slice_a1`` SIGNOFF PASS (30 passed), ``cge_top`` SIGNOFF FAIL (29
+passed, failed: electrical) and ``cge_top_a1`` SIGNOFF FAIL (30 passed,
+failed: electrical).

@@ -54,7 +54,6 @@ Runs
      - not routed
      - not routed
      - 460.4 x 92.6 um
-
    * - ``place-03``
      - 0f04a85
      - top
@@ -125,7 +124,6 @@ Runs
      - none
      - 109 after 23 rounds, stopped
      - 90.2 x 90.2 um
-
    * - ``cts-02``
      - 35aef26 and its work trees
      - top
@@ -156,7 +154,6 @@ Runs
      - 0
      - 1 (router)
      - 90.2 x 90.2 um
-
    * - ``route-04``
      - 35aef26 (cts-02 database, route-03 slice views)
      - top
@@ -167,7 +164,6 @@ Runs
      - 0
      - 29 (router)
      - 462.0 x 92.6 um
-
    * - ``eco-03``
      - 882bb63 work tree (route-03 database)
      - slice
@@ -178,7 +174,6 @@ Runs
      - none
      - 2,843 after round 3's eighth iteration, stopped
      - 90.2 x 90.2 um
-
    * - ``route-05``
      - 1b4f3ea, empty build
      - slice
@@ -251,7 +246,7 @@ Runs
      - 4 new markers
      - 462.0 x 92.6 um
    * - ``route-07``
-     - 23adcc5, empty build (release 1.0)
+     - 23adcc5, empty build
      - slice
      - GDS, SIGNOFF PASS; A1 SIGNOFF PASS
      - +30.5 ps
@@ -261,9 +256,79 @@ Runs
      - 0 (router), passed
      - 90.2 x 90.2 um
    * - ``route-07``
-     - 23adcc5, empty build (release 1.0)
+     - 23adcc5, empty build
      - top
      - GDS, SIGNOFF OPEN (8 slew pins); A1 stopped at 1 new router marker
+     - +23.2 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0 (router), passed
+     - 462.0 x 92.6 um
+   * - ``a1-04``
+     - 9f3bc48 rebuilt, A1 at d9bba09
+     - top A1
+     - ECO, splice, router check
+     - not timed
+     - not timed
+     - not timed
+     - 0 (ECO route)
+     - 0 new markers (116 before and after)
+     - 462.0 x 92.6 um
+   * - ``slew-01``
+     - 456ea8e stage on 9f3bc48's tree
+     - top
+     - global route to final (trial), OpenROAD extraction
+     - +24.8 ps
+     - 0
+     - +3.5 ps
+     - 0
+     - 0 (router), DRC not run
+     - 462.0 x 92.6 um
+   * - ``cts-04``
+     - 9f3bc48 with trial placement and offset scripts
+     - top
+     - global placement to final (trial), targets only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router), DRC not run
+     - 462.0 x 92.6 um
+   * - ``route-08``
+     - 456ea8e, empty build
+     - slice
+     - GDS, SIGNOFF PASS; A1 SIGNOFF PASS
+     - +30.5 ps
+     - 0
+     - +1.0 ps
+     - 0
+     - 0 (router), passed
+     - 90.2 x 90.2 um
+   * - ``route-08``
+     - 456ea8e, empty build
+     - top
+     - GDS, SIGNOFF FAIL (1 slew pin); A1 SIGNOFF FAIL; flat hold -1.1 ps
+     - +24.8 ps
+     - 0
+     - +3.5 ps
+     - 0
+     - 0 (router), passed
+     - 462.0 x 92.6 um
+   * - ``route-09``
+     - 2f5dd5a on 9f3bc48's build (release 1.0)
+     - slice
+     - SIGNOFF PASS; A1 SIGNOFF PASS
+     - +30.5 ps
+     - 0
+     - +1.0 ps
+     - 0
+     - 0 (router), passed
+     - 90.2 x 90.2 um
+   * - ``route-09``
+     - 2f5dd5a on 9f3bc48's build (release 1.0)
+     - top
+     - SIGNOFF OPEN (8 slew pins); A1 SIGNOFF OPEN (the same)
      - +23.2 ps
      - 0
      - +4.3 ps

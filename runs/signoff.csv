@@ -51,3 +51,21 @@ cge_top,setup_slack_ns,0.023186
 cge_top,synth_cells,15125
 cge_top,timed_endpoints,17764
 cge_top,wire_length_um,266428
+cge_top_a1,bench_cycles,4788
+cge_top_a1,bench_gradient_latency,15
+cge_top_a1,bench_one_bank_rate,0.5
+cge_top_a1,bench_scale_rate,0.25
+cge_top_a1,bench_spread_rate,1
+cge_top_a1,cell_area_um2,3193.37
+cge_top_a1,core_area_um2,41589.8
+cge_top_a1,die_area_um2,42783
+cge_top_a1,excepted_endpoints,1268
+cge_top_a1,exceptions,7
+cge_top_a1,hold_slack_ns,0.004289
+cge_top_a1,max_delays_ns,10.8888
+cge_top_a1,period_ns,0.8888
+cge_top_a1,power_mw,195.301
+cge_top_a1,setup_slack_ns,0.017093
+cge_top_a1,synth_cells,15296
+cge_top_a1,timed_endpoints,17768
+cge_top_a1,wire_length_um,267044

@@ -101,3 +101,9 @@ The remaining misses are nets from a slice pin or a channel buffer across
 a whole slice, where no repeater can stand. A buffer at the slice pin, in
 the channel, or a stronger output buffer inside the slice would serve, and
 both change the build.
+
+``route-08`` also failed flat timing's hold at FF by 1.1 ps, on a path
+that ``route-07`` met by 2.3 ps, so the sizing was reverted (2f5dd5a) and
+the 8 slew pins of ``route-07`` stay listed. This is the fourth attempt at
+the top's slew, after ``route-05``/``route-06``, ``eco-02``/``eco-03`` and
+``cts-03``.
