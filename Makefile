@@ -56,7 +56,8 @@ scripts_placed       = open.tcl detail_place.tcl
 scripts_cts          = open.tcl cts.tcl
 scripts_global_route = open.tcl global_route.tcl
 scripts_detail_route = open.tcl detail_route.tcl
-scripts_final        = open.tcl final.tcl
+scripts_slew_repair  = open.tcl slew_repair.tcl cut_rc.tcl
+scripts_final        = open.tcl final.tcl cut_rc.tcl
 scripts_timing       = open.tcl timing.tcl
 scripts_abstract     = open.tcl abstract.tcl
 scripts_image        = placed_def.tcl placed_image.py
@@ -107,7 +108,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 # Each stage reads the previous database and writes its own, so a change reruns
 # only the stages after it.
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch spares repair placed
-ROUTE_STAGES = cts global_route detail_route final
+ROUTE_STAGES = cts global_route detail_route slew_repair final
 
 PYTHON_EXE ?= python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -153,7 +154,14 @@ $(1)/global_route.odb: $(1)/cts.odb $(1)/stamps/global_route
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/global_route.tcl,$(routed_env))
 $(1)/detail_route.odb: $(1)/global_route.odb $(1)/stamps/detail_route
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/detail_route.tcl,$(routed_env))
-$(1)/final.odb: $(1)/detail_route.odb $(1)/stamps/final
+# Two sessions, one corner each (slew_repair.tcl)
+$(1)/slew_repair.odb: $(1)/detail_route.odb $(1)/stamps/slew_repair
+	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/slew_repair.tcl,CORNER=slow CLOCK_TREE_BUILT=1 SLEW_STEP=find,slew_repair_find)
+	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/slew_repair.tcl,CORNER=fast CLOCK_TREE_BUILT=1 SLEW_STEP=apply,slew_repair_apply)
+	$(PYTHON_EXE) tests/eco_wires/compare_def.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(1)/slew_repair_before.def $(1)/slew_repair_after.def 2>&1 | tee $(1)/logs/slew_repair_wires.log \
+	  || { rm -f $$@; exit 1; }
+$(1)/final.odb: $(1)/slew_repair.odb $(1)/stamps/final
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/final.tcl,$(routed_env))
 $(1)/final.gds: $(1)/final.odb $(6)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -317,7 +325,7 @@ check-a1-nets-negative: $(SLICE_DIR)/synth.v $(TOP_DIR)/synth.v
 	grep -v grd_stale_q $(SLICE_DIR)/synth.v > $(CI_DIR)/slice_without_stale.v
 	! tests/check_a1_nets.sh $(CI_DIR)/slice_without_stale.v $(TOP_DIR)/synth.v
 
-ci: ci-function ci-flow check-a1-nets ci-a1
+ci: ci-function ci-flow check-a1-nets ci-a1 check-eco-wires-cases
 
 # SIGN-OFF
 # Both levels of A0 to GDS and the command on each (the slice first, since

@@ -25,15 +25,12 @@ write_def $::env(BUILD_DIR)/final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(BUILD_DIR)/final.v
 
 # PARASITICS
-# The technology LEF gives the cuts no resistance, so they take the values
-# (ohms a cut) that sign-off's extraction uses. The parasitics are written and
+# The cuts take sign-off's resistance (cut_rc.tcl). The parasitics are written and
 # read back for each corner: timed straight from extract_parasitics in the
 # same session, a driver's 14.4 fF net read as 1.5 fF (eco-01), which hid the
 # slew and setup misses that the written SPEF shows. Read back, the slice's
 # figures equalled sign-off's.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [$tech findLayer $layer] setResistance $ohms
-}
+source [file join [file dirname [info script]] cut_rc.tcl]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $::env(BUILD_DIR)/final.spef
 write_spef $spef
