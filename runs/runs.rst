@@ -335,6 +335,26 @@ Runs
      - 0
      - 0 (router), passed
      - 462.0 x 92.6 um
+   * - ``slew-02``
+     - 53096e4 stage on route-09's databases
+     - top
+     - slew repair by SLVT swap on the routed database, then final and GDS; sign-off of the top
+     - +23.2 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0 (router), passed; no wire changed
+     - 462.0 x 92.6 um
+   * - ``eco-04``
+     - 53096e4 stage output, copies
+     - top
+     - wire comparison of the slew repair, and its negative case (one net rerouted among held wires)
+     - not timed
+     - not timed
+     - not timed
+     - 0 (one net routed)
+     - 0 (one-net route)
+     - 462.0 x 92.6 um
 
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little
