@@ -13,9 +13,12 @@ specification.
 
 Every figure below stands in a table with the run that made it. A0's
 figures are from ``route-07``, ``make -j2 signoff NUM_CORES=8`` from an
-empty build at commit 23adcc5, which ``route-09`` (release 1.0, commit
-2f5dd5a) rebuilt and signed off again with the same figures. A1's are from
-``route-09``. All are read from sign-off's reports, the flow's outputs and
+empty build at commit 23adcc5. ``route-10`` (release 1.0, commit 53096e4,
+the same command from an empty build) repeated every one of them but for
+the top's slew, SLVT share and power, which a slew repair on the routed top
+changed (92 drivers swapped to SLVT twins of the same layout); those are
+given from ``route-10``. A1's figures are from ``route-07`` where so
+marked and ``route-10`` otherwise. All are read from sign-off's reports, the flow's outputs and
 the project's own checks. Constraints are quoted from the SDC and marked as such,
 since no run makes them.
 
@@ -792,7 +795,7 @@ once after that write.
    * - new router markers in the checked squares
      - 0 (25 before and after)
      - 0 (116 before and after)
-     - ``route-09``
+     - ``route-10``
    * - chain that took the flag flop
      -
      - chain 2, 759 top flops in A0 and 760 in A1
@@ -802,13 +805,13 @@ once after that write.
      - five chains passed, four-state passed
      - ``route-07``
    * - sign-off
+     - ``SIGNOFF PASS``, 28 checks, frozen and equivalence among them
      - ``SIGNOFF PASS``, 29 checks, frozen and equivalence among them
-     - ``SIGNOFF OPEN``, 29 checks, open on electrical (A0's slew misses)
-     - ``route-09``
+     - ``route-10``
    * - setup at SS, hold at FF
      - +30.5 ps, +1.0 ps
      - +17.1 ps, +4.3 ps
-     - ``route-09``
+     - ``route-10``
 
 In ``route-07`` the A1 top stopped at one new marker of the router check,
 a Min Width on a patch of the ECO's net ``a1_seen`` that only touched its
@@ -872,19 +875,19 @@ identical.
    * - ``build/handoff/cge_slice/``
      - 15 and ``MANIFEST``
      - PASS
-     - ``route-09``
+     - ``route-10``
    * - ``build/handoff/cge_top/``
      - 15 and ``MANIFEST``
-     - OPEN
-     - ``route-09``
+     - PASS
+     - ``route-10``
    * - ``build/handoff/cge_slice_a1/``
      - 15 and ``MANIFEST``
      - PASS
-     - ``route-09``
+     - ``route-10``
    * - ``build/handoff/cge_top_a1/``
      - 15 and ``MANIFEST``
-     - OPEN
-     - ``route-09``
+     - PASS
+     - ``route-10``
 
 What is not signed off
 ----------------------
@@ -896,22 +899,24 @@ What is not signed off
      - Verdict
      - Run
    * - ``cge_slice``
-     - ``SIGNOFF PASS``, 28 checks passed
-     - ``route-09``
+     - ``SIGNOFF PASS``, 27 checks passed
+     - ``route-10``
    * - ``cge_top``
-     - ``SIGNOFF OPEN``, 28 passed, open on electrical
-     - ``route-09``
+     - ``SIGNOFF PASS``, 28 checks passed
+     - ``route-10``
    * - ``cge_slice_a1``
-     - ``SIGNOFF PASS``, 29 checks passed
-     - ``route-09``
+     - ``SIGNOFF PASS``, 28 checks passed
+     - ``route-10``
    * - ``cge_top_a1``
-     - ``SIGNOFF OPEN``, 29 passed, open on electrical
-     - ``route-09``
+     - ``SIGNOFF PASS``, 29 checks passed
+     - ``route-10``
 
-``make signoff`` ended with ``not passed: cge_top targets cge_top_a1``. ``make targets`` failed only on
-the skew between the top's and the slices' port registers. The flat
-timing, scan shift, four-state, A1 equivalence and layer comparison
-passed.
+``route-10`` ran in a clone without the customer's locked files beside it,
+so ``lock`` was not applicable there; the release bars below judged it.
+``make signoff`` ended with ``not passed: targets``. ``make targets``
+failed only on the skew between the top's and the slices' port registers.
+The flat timing, scan shift, four-state, A1 equivalence and layer
+comparison passed.
 
 The open rows of ``signoff/pending``:
 
@@ -922,12 +927,6 @@ The open rows of ``signoff/pending``:
      - Figure
      - Limit
      - Run
-   * - ``cge_top:electrical``
-     - 8 pins over the slew limit at SS in both modes, worst ``_13401_/Y``
-       at 348.8 ps, none at TT or FF. Each drives a net from the centre to
-       a pair of slices, seven of them from an INVx2 or INVx3
-     - 320 ps
-     - ``route-07``
    * - ``clock_skew_top_slice``
      - skew between the top's and the slices' port registers 54.9 ps at
        SS, 50.8 ps at TT, 49.8 ps at FF, worst against ``u_slice3``. The
@@ -936,12 +935,7 @@ The open rows of ``signoff/pending``:
        flags that legalization puts in the east channel make the tail
        (``runs/cts-04.rst``)
      - 30 ps
-     - ``route-07``, ``route-09``
-   * - ``cge_top_a1:electrical``
-     - the A0 top's slew misses, which the metal-only A1 keeps: 8 pins,
-       worst ``_13401_/Y`` at 348.9 ps
-     - 320 ps
-     - ``route-09``
+     - ``route-07``, ``route-10``
    * - ``cells_lock``
      - the locked ``cells`` figures (44,000 slice, 30,000 top) are twice the
        specification's estimates (22,000 and 15,000). Synthesis gave 23,626
@@ -953,9 +947,23 @@ The top's design repair at global route keeps 25% of slew in hand and runs
 a second time after the incremental route. Between ``route-06`` and
 ``route-07`` this took the top's slew misses from 24 pins to 8, and the
 copies of the leaf drivers took its worst clock slew at TT from 120.0 ps to
-19.3 ps. Sizing the drivers of the remaining nets (``route-08``) left one
-pin over but broke flat hold at FF by 1.1 ps, and was reverted
-(``runs/slew-01.rst``).
+19.3 ps. The last 8 went to the ``slew_repair`` stage on the routed
+database, which swapped 92 drivers to SLVT cells of the same layout; no
+wire changed and the top's worst slew at SS is 311.7 ps (``route-10``,
+``runs/slew-02.rst``).
+
+One electrical weakness is not judged by sign-off. The slice's Liberty
+views carry no transition limit on their input pins, and their setup and
+hold there are scalars. In ``route-10``, 41 of the top's nets reach a
+slice's input above 320 ps at SS (worst ``u_slice3/smp_epoch[2]``, 485.4
+ps, and 439.3 ps at FF), since each crosses one slice to reach the next.
+Their least setup slack at the slice pins is 274.8 ps at SS and their
+least hold slack 72.5 ps at FF (read on ``route-09``'s databases with the
+stage, the same layout). Our flat timing, which reads the slices' netlists,
+carries the slow edge into the slice and passes; it does not check the
+limit. A trial with the limit written into the views removed these but
+left one slice-driven pin at 330.4 ps and a worse top-to-slice skew
+(``runs/slew-03.rst``).
 
 Sign-off's checks also have limits of coverage that the chip team should
 know:
@@ -986,7 +994,6 @@ know:
      - ``route-07``
 
 Sign-off's release bars (``signoff run --release``) ran on all four
-levels in ``route-09``: ``cge_slice`` SIGNOFF PASS (29 passed),
-``cge_slice_a1`` SIGNOFF PASS (30 passed), ``cge_top`` SIGNOFF FAIL (29
-passed, failed: electrical) and ``cge_top_a1`` SIGNOFF FAIL (30 passed,
-failed: electrical).
+levels in ``route-10``: ``cge_slice`` SIGNOFF PASS (29 passed),
+``cge_top`` SIGNOFF PASS (30 passed), ``cge_slice_a1`` SIGNOFF PASS (30
+passed) and ``cge_top_a1`` SIGNOFF PASS (31 passed).

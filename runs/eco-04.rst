@@ -19,7 +19,8 @@ allowed to differ. A difference stops the stage and removes its database.
 Runs
 ----
 
-On ``route-09``'s databases, by make at 53096e4, 8 threads (working build):
+In ``route-10``, the release run from an empty build at 53096e4, 8
+threads (the same stage on ``route-09``'s databases gave the same swaps):
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +34,12 @@ On ``route-09``'s databases, by make at 53096e4, 8 threads (working build):
      - 92
      - 22,650 signal and 2 supply nets
      - 0
-     - 1 min 18 s (two sessions and the comparison, from the log times)
+     - 1 min 36 s (two sessions and the comparison, from the log times)
    * - slice
      - 0 (no pin over 304 ps)
-     - see ``route-10``
-     - see ``route-10``
-     -
+     - 25,718 signal and 2 supply nets
+     - 0
+     - 1 min 33 s
 
 The top's comparison printed::
 
@@ -50,7 +51,8 @@ The top's comparison printed::
 Negative case
 -------------
 
-On copies of the top's stage output (``slew_repair.odb`` as ``eco.odb``,
+On copies of the top's stage output from ``route-09``'s databases (the
+same swaps as ``route-10``; ``slew_repair.odb`` as ``eco.odb``,
 the after DEF as ``eco.def``, the before DEF, empty reroute lists), one
 untouched net, ``_00004_``, was rerouted among all other wires held, and
 spliced back, by ``mk/eco.mk``'s own negative target, at 4 threads::

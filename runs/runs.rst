@@ -355,6 +355,36 @@ Runs
      - 0 (one net routed)
      - 0 (one-net route)
      - 462.0 x 92.6 um
+   * - ``slew-03``
+     - 53096e4 with a transition limit on the slice views' inputs (trial)
+     - top
+     - floorplan to GDS at 4 threads, sign-off of the top (1 slew pin over; levels and record fail by set-up)
+     - +19.8 ps
+     - 0
+     - +3.0 ps
+     - 0
+     - 0 (router), passed
+     - 462.0 x 92.6 um
+   * - ``route-10``
+     - 53096e4, empty build (release 1.0)
+     - slice
+     - SIGNOFF PASS; A1 SIGNOFF PASS
+     - +30.5 ps
+     - 0
+     - +1.0 ps
+     - 0
+     - 0 (router), passed
+     - 90.2 x 90.2 um
+   * - ``route-10``
+     - 53096e4, empty build (release 1.0)
+     - top
+     - SIGNOFF PASS; A1 SIGNOFF PASS
+     - +23.2 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0 (router), passed
+     - 462.0 x 92.6 um
 
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little

@@ -46,7 +46,7 @@ cge_top,exceptions,7
 cge_top,hold_slack_ns,0.004306
 cge_top,max_delays_ns,10.8888
 cge_top,period_ns,0.8888
-cge_top,power_mw,195.305
+cge_top,power_mw,195.307
 cge_top,setup_slack_ns,0.023186
 cge_top,synth_cells,15125
 cge_top,timed_endpoints,17764
@@ -64,7 +64,7 @@ cge_top_a1,exceptions,7
 cge_top_a1,hold_slack_ns,0.004289
 cge_top_a1,max_delays_ns,10.8888
 cge_top_a1,period_ns,0.8888
-cge_top_a1,power_mw,195.301
+cge_top_a1,power_mw,195.303
 cge_top_a1,setup_slack_ns,0.017093
 cge_top_a1,synth_cells,15296
 cge_top_a1,timed_endpoints,17768

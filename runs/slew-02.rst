@@ -113,3 +113,10 @@ the slices' netlists and SPEF, so it does carry the slew to the registers
 inside; it does not check the transition limit. This stays open. The fix is a transition limit on the view's
 inputs, so that the top's repair at global route sees these nets, with
 repeaters in the channels between the slices of a pair.
+
+A weakness of the stage's report, found while reading ``slew-03``: the
+list of drivers is keyed by the driving instance, so a slice that drives
+several nets over the threshold is named with one of them only. The swaps
+are not affected (a standard cell here has one output), but the report's
+unrepaired lines and its count of nets left over 320 ps can miss nets
+driven by a slice.
