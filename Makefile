@@ -22,6 +22,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SLICE_DIR := $(BUILD)/cge_slice
 TOP_DIR   := $(BUILD)/cge_top
 SLICE_SDC := flow/sdc/cge_slice.sdc
+# The slice's pin budgets, which its SDC, its views and the top's slew
+# repair read
+SLICE_BUDGETS := flow/sdc/cge_slice_budgets.tcl
 TOP_SDC   := flow/sdc/cge_top.sdc
 CI_DIR    := $(dir $(BUILD))ci
 comma     := ,
@@ -53,10 +56,11 @@ scripts_scan_stitch  = open.tcl scan_stitch.tcl
 scripts_spares       = open.tcl spares.tcl
 scripts_repair       = open.tcl repair.tcl
 scripts_placed       = open.tcl detail_place.tcl
-scripts_cts          = open.tcl cts.tcl
+scripts_cts          = open.tcl cts.tcl vt_tune.tcl footprint.tcl
 scripts_global_route = open.tcl global_route.tcl
 scripts_detail_route = open.tcl detail_route.tcl
-scripts_slew_repair  = open.tcl slew_repair.tcl cut_rc.tcl
+scripts_slew_repair  = open.tcl slew_repair.tcl cut_rc.tcl footprint.tcl
+scripts_clock_offset = open.tcl clock_offset.tcl vt_tune.tcl footprint.tcl
 scripts_final        = open.tcl final.tcl cut_rc.tcl
 scripts_timing       = open.tcl timing.tcl
 scripts_abstract     = open.tcl abstract.tcl
@@ -65,7 +69,7 @@ scripts_image        = placed_def.tcl placed_image.py
 # $(1) level directory, $(2) level, $(3) SDC, $(4) stage
 define stamp_rule
 $(1)/stamps/$(4): FORCE
-	@$$(call stamp,$(addprefix flow/scripts/,$(call scripts_$(4),$(2)) layer_rc.tcl) $(3),threads $(NUM_CORES))
+	@$$(call stamp,$(addprefix flow/scripts/,$(call scripts_$(4),$(2)) layer_rc.tcl) $(3) $(SLICE_BUDGETS),threads $(NUM_CORES))
 endef
 
 # SYNTHESIS
@@ -108,7 +112,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 # Each stage reads the previous database and writes its own, so a change reruns
 # only the stages after it.
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch spares repair placed
-ROUTE_STAGES = cts global_route detail_route slew_repair final
+ROUTE_STAGES = cts global_route detail_route slew_repair clock_offset final
 
 PYTHON_EXE ?= python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -161,7 +165,7 @@ $(1)/slew_repair.odb: $(1)/detail_route.odb $(1)/stamps/slew_repair
 	$(PYTHON_EXE) tests/eco_wires/compare_def.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(1)/slew_repair_before.def $(1)/slew_repair_after.def 2>&1 | tee $(1)/logs/slew_repair_wires.log \
 	  || { rm -f $$@; exit 1; }
-$(1)/final.odb: $(1)/slew_repair.odb $(1)/stamps/final
+$(1)/final.odb: $(1)/clock_offset.odb $(1)/stamps/final
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/final.tcl,$(routed_env))
 $(1)/final.gds: $(1)/final.odb $(6)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -179,6 +183,20 @@ endef
 
 $(eval $(call level_rules,$(SLICE_DIR),cge_slice,slice,$(SLICE_SDC),,,$(PLATFORM_DIR)/lef/fakeram7_128x64.lef))
 $(eval $(call level_rules,$(TOP_DIR),cge_top,top,$(TOP_SDC),$(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice_slow.lib,$(SLICE_DIR)/final.gds,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_DIR)/cge_slice.lef))
+
+# Slice clock offsets (clock_offset.tcl): three sessions, one corner each, the
+# first on the slice's final database. The slice has no trunk of its own, so
+# its stage is a copy.
+$(TOP_DIR)/clock_offset.odb: $(TOP_DIR)/slew_repair.odb $(TOP_DIR)/stamps/clock_offset \
+    $(SLICE_DIR)/final.odb
+	$(call run_stage,cge_slice,slice,$(SLICE_DIR)/final.odb,$(SLICE_SDC),flow/scripts/clock_offset.tcl,CORNER=slow CLOCK_TREE_BUILT=1 OFFSET_STEP=slice OFFSET_SLICE_SPEF=$(SLICE_DIR)/final.spef,clock_offset_slice)
+	$(call run_stage,cge_top,top,$<,$(TOP_SDC),flow/scripts/clock_offset.tcl,CORNER=slow CLOCK_TREE_BUILT=1 OFFSET_STEP=find,clock_offset_find)
+	$(call run_stage,cge_top,top,$<,$(TOP_SDC),flow/scripts/clock_offset.tcl,CORNER=fast CLOCK_TREE_BUILT=1 OFFSET_STEP=apply,clock_offset_apply)
+	$(PYTHON_EXE) tests/eco_wires/compare_def.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(TOP_DIR)/clock_offset_before.def $(TOP_DIR)/clock_offset_after.def 2>&1 | tee $(TOP_DIR)/logs/clock_offset_wires.log \
+	  || { rm -f $@; exit 1; }
+$(SLICE_DIR)/clock_offset.odb: $(SLICE_DIR)/slew_repair.odb $(SLICE_DIR)/stamps/clock_offset
+	cp $< $@
 
 $(foreach s,$(STAGES) $(ROUTE_STAGES),$(eval $(s)-slice: $(SLICE_DIR)/$(s).odb))
 $(foreach s,$(STAGES) $(ROUTE_STAGES),$(eval $(s)-top: $(TOP_DIR)/$(s).odb))
@@ -252,7 +270,7 @@ check-floorplan: $(SLICE_DIR)/placed.odb $(TOP_DIR)/placed.odb
 	CHECK_DB=$(TOP_DIR)/placed.odb CHECK_LEVEL=top $(OPENROAD) -exit -no_init tests/check_floorplan.tcl
 
 # The floorplan check must fail on a slice with one bank flipped.
-check-floorplan-negative: $(SLICE_DIR)/placed.odb
+check-floorplan-negative: $(SLICE_DIR)/placed.odb $(TOP_DIR)/placed.odb
 	mkdir -p $(BUILD)/check_floorplan
 	cp $(SLICE_DIR)/synth_summary.rpt $(BUILD)/check_floorplan/
 	CHECK_DB=$< FLIPPED_DB=$(BUILD)/check_floorplan/placed.odb \
@@ -267,6 +285,15 @@ check-floorplan-negative: $(SLICE_DIR)/placed.odb
 	  $(OPENROAD) -exit -no_init tests/check_floorplan.tcl; then \
 	  echo "check_floorplan passed an open spare clock"; exit 1; \
 	else echo "check_floorplan rejected the open spare clock, as it should"; fi
+	cp $(TOP_DIR)/synth_summary.rpt $(BUILD)/check_floorplan/
+	CHECK_DB=$(TOP_DIR)/placed.odb FAULT_DB=$(BUILD)/check_floorplan/placed.odb \
+	  $(OPENROAD) -exit -no_init tests/check_floorplan_stray.tcl
+	CHECK_DB=$(BUILD)/check_floorplan/placed.odb CHECK_LEVEL=top \
+	  $(OPENROAD) -exit -no_init tests/check_floorplan.tcl > $(BUILD)/check_floorplan/stray.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(BUILD)/check_floorplan/stray.log; \
+	  if [ $$status -ne 0 ] && grep -q 'register u_config.* lies outside the centre' $(BUILD)/check_floorplan/stray.log; then \
+	    echo "check_floorplan rejected the register in the east channel, as it should"; \
+	  else echo "check_floorplan did not name the core_clk register in the east channel"; exit 1; fi
 
 # The global-placement check must fail on each fault that CI relies on it to catch.
 FAULT_DIR = $(BUILD)/check_global_place

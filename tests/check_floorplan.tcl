@@ -414,6 +414,28 @@ foreach cell $cells {
   }
 }
 
+# CORE_CLK LOGIC IN THE CENTRE
+# At the top, every register and clock gate on core_clk but the spares lies
+# in the centre, between slices 1 and 2, where global placement's fence
+# keeps them (global_place.tcl).
+if {$level eq "top" && $legalized} {
+  foreach cell $cells {
+    set master [[$cell getMaster] getName]
+    if {![regexp {^(SDF|DFF|ICG)} $master] || [string match spare_g* [$cell getName]]} {
+      continue
+    }
+    set clock [$cell findITerm CLK]
+    if {$clock eq "NULL" || [clock_port [$clock getNet]] ne "core_clk"} {
+      continue
+    }
+    set box [$cell getBBox]
+    if {[$box xMin] < $centre_x0 || [$box xMax] > $centre_x1} {
+      set kind [expr {[string match ICG* $master] ? "clock gate" : "register"}]
+      fail "core_clk $kind [$cell getName] lies outside the centre, at x = [um [$box xMin]] um"
+    }
+  }
+}
+
 # SPARES
 # Groups of at least 3% of the instances, every row point within 20 um of a
 # group, inputs tied, and each spare flop's clock held by its group's TIELO.

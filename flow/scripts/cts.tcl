@@ -59,18 +59,100 @@ foreach inst [$block getInsts] {
 # by its detailed route lay on M3 beside the grid's via stacks where three
 # such gates and their buffers stood within a micron. route-03's slice,
 # without copies, routed clean.
-proc sink_groups {sinks} {
+proc sink_groups {sinks {most 48} {reach_um 20.0}} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set reach [expr {round(20.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  if {[llength $sinks] <= 48 && $width <= $reach && $height <= $reach} {
+  set reach [expr {round($reach_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[llength $sinks] <= $most && $width <= $reach && $height <= $reach} {
     return [list $sinks]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $most $reach_um] \
+    [sink_groups [lrange $sorted $half end] $most $reach_um]
+}
+
+# A facing root drives its registers directly, with no tree of its own
+# (FACING ROOTS DRIVE THEIR REGISTERS below): in cts-05 the builder put two levels of
+# buffers below roots of 2 to 18 registers, which added 40 to 60 ps that
+# differed from root to root by 30 ps. So facing groups are smaller, and a
+# facing gate copy is an ICGx5.
+set facing_most 24
+set facing_reach 15.0
+
+# FACING REGISTERS
+# The top's registers that a slice's functional output reaches, or that
+# reach a slice's functional input, keyed by cell name, with the slices they
+# face. They get clock leaves of their own (below), so that each slice's
+# facing registers can be brought to one arrival.
+proc functional_pins {instance} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach mterm [[[$block findInst $instance] getMaster] getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND CLOCK} || [regexp {^(scan_\w+|core_clk)(\[|$)} $name]} {
+      continue
+    }
+    lappend pins [list [$mterm getIoType] $instance/$name]
+  }
+  return $pins
+}
+
+proc facing_registers {} {
+  set facing [dict create]
+  foreach index {0 1 2 3} {
+    set outputs {}
+    set inputs {}
+    foreach pin [functional_pins u_slice$index] {
+      lassign $pin direction name
+      if {$direction eq "OUTPUT"} {
+        lappend outputs [get_pins $name]
+      } elseif {$direction eq "INPUT"} {
+        lappend inputs [get_pins $name]
+      }
+    }
+    # By the database's names, which escape the brackets that the timer's
+    # names do not
+    set found {}
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      lappend found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    }
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      lappend found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    }
+    foreach cell [lsort -unique $found] {
+      set inst [[ord::get_db_block] findInst $cell]
+      if {$inst eq "NULL"} {
+        error "facing register $cell not found in the database"
+      }
+      if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict lappend facing $cell $index
+    }
+  }
+  return $facing
+}
+
+# The slices a clock pin's register faces ("" for none), as a group key
+proc facing_key {iterm} {
+  global facing
+  set cell [[$iterm getInst] getName]
+  if {[dict exists $facing $cell]} {
+    return [join [dict get $facing $cell] ""]
+  }
+  return ""
+}
+
+set facing [dict create]
+if {$level eq "top"} {
+  set facing [facing_registers]
+  puts "facing registers: [dict size $facing]"
 }
 
 set gates {}
@@ -83,25 +165,40 @@ set clones 0
 if {$level ne "top"} {
   set gates {}
 }
+# A gate's facing registers are split from its others first, by the slices
+# they face, so that no copy clocks both kinds.
+set facing_roots {}
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
-  set sinks {}
+  set by_key [dict create]
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
+      dict lappend by_key [facing_key $iterm] [list $iterm $x $y]
     }
   }
-  if {[llength $sinks] < 2} {
+  set groups {}
+  set keys {}
+  dict for {key sinks} $by_key {
+    set bounds [expr {$key eq "" ? {48 20.0} : [list $facing_most $facing_reach]}]
+    foreach group [sink_groups $sinks {*}$bounds] {
+      lappend groups $group
+      lappend keys $key
+    }
+  }
+  if {[llength $groups] == 0 || ([llength $groups] == 1 && [llength [lindex $groups 0]] < 2 && [lindex $keys 0] eq "")} {
     continue
   }
-  set groups [sink_groups $sinks]
   set index 0
-  foreach group $groups {
+  foreach group $groups key $keys {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
     if {$index == 0} {
       $gate setLocation $x $y
+      if {$key ne ""} {
+        $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+        lappend facing_roots [list $gate CLK $key]
+      }
     } else {
       set name "[$gate getName]_clone$index"
       set clone [odb::dbInst_create $block [$gate getMaster] $name]
@@ -119,11 +216,58 @@ foreach gate $gates {
       $clone setLocation $x $y
       $clone setPlacementStatus PLACED
       incr clones
+      if {$key ne ""} {
+        $clone swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+        lappend facing_roots [list $clone CLK $key]
+      }
     }
     incr index
   }
 }
 puts "clock gates: [llength $gates], clones added: $clones"
+
+# FACING LEAVES
+# The facing registers on no gate are taken off the root net in groups of
+# at most 48 within 20 um, by the slices they face, each group behind a
+# buffer of its own at its centre. With the gate copies above, every facing
+# register then hangs below a root that clocks facing registers only, and
+# all of these roots are sinks of the register tree, one level down. After
+# the build, delay cells at their inputs bring them to one arrival, and each
+# slice's pin is set against it (SLICE CLOCK TRUNK).
+if {$level eq "top"} {
+  set root_net [[$block findBTerm core_clk] getNet]
+  set by_key [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set key [facing_key $iterm]
+    if {$key eq ""} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend by_key $key [list $iterm $x $y]
+  }
+  set facing_buffers 0
+  dict for {key sinks} $by_key {
+    foreach group [sink_groups $sinks $facing_most $facing_reach] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+      set name clock_facing_${key}_$facing_buffers
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $root_net
+      [$buffer findITerm Y] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend facing_roots [list $buffer A $key]
+      incr facing_buffers
+    }
+  }
+  puts "facing roots: [llength $facing_roots], of which $facing_buffers buffers on ungated registers"
+}
 
 # CLOCK TREE
 # The platform's clock wire estimate is 51 ohm/um, but the tree runs on M4
@@ -134,6 +278,52 @@ set_routing_layers -clock $clock_layers
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# FACING ROOTS DRIVE THEIR REGISTERS
+# This OpenROAD has no -skip_nets, and -clk_nets leaves gated branches
+# unbalanced, so the builder's buffers below each facing root are taken out
+# after the build and the root drives its registers itself.
+set flattened 0
+foreach root $facing_roots {
+  lassign $root inst pin key
+  set top_net [[$inst findITerm [expr {$pin eq "CLK" ? "GCLK" : "Y"}]] getNet]
+  set frontier [list $top_net]
+  set registers {}
+  set buffers {}
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$sink getMaster] getName]]} {
+          lappend buffers $sink
+          lappend next [[$sink findITerm Y] getNet]
+        } else {
+          lappend registers $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach iterm $registers {
+    if {[$iterm getNet] ne $top_net} {
+      $iterm disconnect
+      $iterm connect $top_net
+    }
+  }
+  set nets [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+    incr flattened
+  }
+  foreach net $nets {
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "facing roots: $flattened tree buffers below them taken out"
 
 foreach inst $held {
   $inst setDoNotTouch 1
@@ -355,40 +545,178 @@ if {$level eq "top"} {
     return $times
   }
 
-  # Nearer slices up to the latest pin, a delay buffer (about 27 ps at SS)
-  # at a time, to within half a buffer
-  set target [tcl::mathfunc::max {*}[dict values [slice_arrivals]]]
-  for {set round 0} {$round < 12} {incr round} {
-    set early {}
-    dict for {slice time} [slice_arrivals] {
-      if {$time < $target - 13.0} {
-        lappend early $slice
+  # FACING ROOTS TO ONE ARRIVAL
+  # Each facing root's registers, and the middle of their late arrivals at
+  # SS. The roots that come early of the latest get BUFx2 cells at their
+  # clock input, one a round (about 24 ps at SS each before a facing buffer,
+  # cts-05), while more than half of that early, so that all of them end
+  # within about 12 ps of it. The routed database's clock offset stage
+  # brings them closer by swapping the roots' and delay cells' Vt.
+  proc subtree_clock_pins {net} {
+    set pins {}
+    set frontier [list $net]
+    while {[llength $frontier] > 0} {
+      set next {}
+      foreach n $frontier {
+        foreach iterm [$n getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(BUF|INV)} $master]} {
+            lappend next [[$inst findITerm Y] getNet]
+          } elseif {[regexp {^(DFF|SDF)} $master]} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        }
       }
+      set frontier $next
     }
-    if {[llength $early] == 0} {
-      break
-    }
-    foreach slice $early {
-      delay_pin $slice 1
-    }
+    return $pins
   }
 
-  # Slices' registers against the top's
-  for {set round 0} {$round < 16} {incr round} {
-    set times [slice_arrivals]
-    set latest [tcl::mathfunc::max {*}[dict values $times]]
-    set registers [mean_register_arrival]
-    set lag [expr {$registers - ($latest + $insertion)}]
-    puts [format "round %d: slice pins up to %.1f ps, slice registers %.1f ps, top registers %.1f ps" \
-      $round $latest [expr {$latest + $insertion}] $registers]
-    if {abs($lag) <= 13.0} {
+  # With both corners loaded, the late arrival is the slow corner's, as the
+  # slice pins' are read here; the early one would be the fast corner's.
+  proc mid_arrival {pin_name} {
+    set late [get_property [get_pins $pin_name] arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) == Inf} {
+      return ""
+    }
+    return $late
+  }
+
+  proc root_output_net {root} {
+    lassign $root inst pin key
+    set out [expr {$pin eq "CLK" ? "GCLK" : "Y"}]
+    [$inst findITerm $out] getNet
+  }
+
+  # A root's arrival is the middle of its registers' range
+  proc facing_arrivals {} {
+    global facing_roots
+    set result {}
+    foreach root $facing_roots {
+      set times {}
+      foreach pin [subtree_clock_pins [root_output_net $root]] {
+        set t [mid_arrival $pin]
+        if {$t ne ""} {
+          lappend times $t
+        }
+      }
+      if {[llength $times] == 0} {
+        lappend result ""
+      } else {
+        lappend result [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+      }
+    }
+    return $result
+  }
+
+  proc facing_mean {} {
+    global facing_roots
+    set total 0.0
+    set count 0
+    foreach root $facing_roots {
+      foreach pin [subtree_clock_pins [root_output_net $root]] {
+        set t [mid_arrival $pin]
+        if {$t ne ""} {
+          set total [expr {$total + $t}]
+          incr count
+        }
+      }
+    }
+    expr {$count > 0 ? $total / $count : ""}
+  }
+
+  set arrivals [facing_arrivals]
+  set known [lsearch -all -inline -not $arrivals ""]
+  set facing_target [tcl::mathfunc::max {*}$known]
+  puts [format "facing roots before: %.1f to %.1f ps over %d roots" \
+    [tcl::mathfunc::min {*}$known] $facing_target [llength $known]]
+  set facing_delays 0
+  for {set round 0} {$round < 8} {incr round} {
+    set inserted 0
+    foreach root $facing_roots time $arrivals {
+      if {$time eq "" || $facing_target - $time <= 12.0} continue
+      lassign $root inst pin key
+      set iterm [$inst findITerm $pin]
+      lassign [$inst getLocation] x y
+      insert_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins [$inst getName]/$pin] \
+        -buffer_cell BUFx2_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_facing_delay -net_name clock_facing_delay_net
+      incr inserted
+    }
+    if {$inserted == 0} {
       break
     }
-    if {$lag > 0} {
-      dict for {slice time} $times {
-        delay_pin $slice 1
+    incr facing_delays $inserted
+    estimate_parasitics -placement
+    set arrivals [facing_arrivals]
+  }
+  set known [lsearch -all -inline -not $arrivals ""]
+  puts [format "facing roots after %d delay cells: %.1f to %.1f ps over %d roots" \
+    $facing_delays [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known] [llength $known]]
+
+  # Finer steps: each root and its delay cells take the Vt twins whose
+  # measured shifts bring the root nearest the target.
+  set summary stdout
+  set clock_slew_ss 75.0
+  set swaps {}
+  source [file join [file dirname [info script]] vt_tune.tcl]
+  proc root_middle {root} {
+    set times {}
+    foreach pin [subtree_clock_pins [root_output_net $root]] {
+      set t [mid_arrival $pin]
+      if {$t ne ""} {
+        lappend times $t
       }
-    } else {
+    }
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+  }
+  foreach root $facing_roots time $arrivals {
+    if {$time eq ""} continue
+    lassign $root inst pin key
+    set chain [list [$inst getName]]
+    set driver [net_driver [[$inst findITerm $pin] getNet]]
+    while {$driver ne "NULL" && [string match clock_facing_delay* [[$driver getInst] getName]]} {
+      lappend chain [[$driver getInst] getName]
+      set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    set options [measured_choices $chain [list root_middle $root]]
+    lassign [nearest_set $options [expr {$facing_target - $time}]] picks count total
+    apply_set $picks facing
+  }
+  # replace_cell leaves the estimated parasitics stale for insert_buffer
+  estimate_parasitics -placement
+  set arrivals [facing_arrivals]
+  set known [lsearch -all -inline -not $arrivals ""]
+  puts [format "facing roots after %d Vt swaps: %.1f to %.1f ps over %d roots" \
+    [llength $swaps] [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known] [llength $known]]
+
+  # SLICE PINS AGAINST THE FACING REGISTERS
+  # Each slice's port registers, at its pin's arrival plus the view's
+  # insertion, are brought to the facing registers' mean: a slice more than
+  # half a delay buffer (about 27 ps at SS) early gets one more at its pin;
+  # if any slice is that late, the register tree's root gets a buffer, which
+  # moves every top register, the facing ones with them.
+  for {set round 0} {$round < 16} {incr round} {
+    set times [slice_arrivals]
+    set target [facing_mean]
+    set early {}
+    set late {}
+    dict for {slice time} $times {
+      set lag [expr {$target - ($time + $insertion)}]
+      if {$lag > 13.0} {
+        lappend early $slice
+      } elseif {$lag < -13.0} {
+        lappend late $slice
+      }
+    }
+    puts [format "round %d: slice pins %s, insertion %.1f ps, facing registers %.1f ps" \
+      $round $times $insertion $target]
+    if {[llength $early] == 0 && [llength $late] == 0} {
+      break
+    }
+    if {[llength $late] > 0} {
       set roots {}
       foreach iterm [$port_net getITerms] {
         if {[$iterm isInputSignal] && ![string match clock_trunk_root_* [[$iterm getInst] getName]]} {
@@ -401,10 +729,14 @@ if {$level eq "top"} {
         -buffer_name clock_root_delay -net_name clock_root_net
       set port_net [[$block findBTerm core_clk] getNet]
       estimate_parasitics -placement
+      continue
+    }
+    foreach slice $early {
+      delay_pin $slice 1
     }
   }
-  puts [format "slice clock trunk: pins %s, slice insertion %.1f ps, top registers %.1f ps" \
-    [slice_arrivals] $insertion [mean_register_arrival]]
+  puts [format "slice clock trunk: pins %s, slice insertion %.1f ps, facing registers %.1f ps, top registers %.1f ps" \
+    [slice_arrivals] $insertion [facing_mean] [mean_register_arrival]]
 }
 
 # PORT BUDGETS

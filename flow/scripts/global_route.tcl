@@ -72,7 +72,10 @@ if {$level eq "top"} {
   estimate_parasitics -global_routing
   repair_design -slew_margin $slew_margin -cap_margin 15
   global_route -start_incremental
-  detailed_placement -max_displacement {20 10}
+  # As far as the first legalization may move a cell: with the facing
+  # roots' delay cells in the centre, cts-05 left two cells unplaced at
+  # {20 10} (DPL-0036)
+  detailed_placement -max_displacement {60 30}
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired2.rpt
 }
 check_placement -verbose

@@ -29,29 +29,7 @@ set list_file $::env(BUILD_DIR)/slew_repair.swaps
 set spef $::env(BUILD_DIR)/slew_repair.spef
 set_propagated_clock [all_clocks]
 
-# A master's outline, pins and blockages on the routing and cut layers
-proc footprint {master} {
-  set parts [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    set shapes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend parts [list [$mterm getName] [lsort $shapes]]
-  }
-  set obs {}
-  foreach box [$master getObstructions] {
-    # The Vt implant is drawn as an obstruction on its own layer
-    if {[[$box getTechLayer] getType] ni {ROUTING CUT}} {
-      continue
-    }
-    lappend obs [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  lappend parts [lsort $obs]
-  return [concat [lrange $parts 0 1] [lsort -index 0 [lrange $parts 2 end-1]] [list [lindex $parts end]]]
-}
+source [file join [file dirname [info script]] footprint.tcl]
 
 proc slvt_twin {master_name} {
   if {![regsub {_ASAP7_75t_(R|L)$} $master_name {_ASAP7_75t_SL} twin]} {
@@ -87,20 +65,35 @@ if {$::env(SLEW_STEP) eq "find"} {
   read_spef $spef
   # Slews in both of sign-off's modes: scan_en and scan_mode held at 0, then
   # at 1. With them free, the shift paths time as functional ones.
+  # A slice's input has its group's budget as its limit, and is taken at the
+  # same share of it as the threshold is of the cells' 320 ps.
+  source [file join [file dirname [info script]] .. sdc cge_slice_budgets.tcl]
+  set share [expr {$threshold / 320.0}]
+  proc pin_threshold {pin_name} {
+    global share threshold
+    if {[regexp {^u_slice[0-9]+/(.+)$} $pin_name -> slice_pin]} {
+      set budget [slice_pin_budget $slice_pin]
+      if {[lindex $budget 0] eq "input"} {
+        return [expr {$share * [lindex $budget 1]}]
+      }
+    }
+    return $threshold
+  }
   set slews [dict create]
   foreach hold {0 1} {
     set_case_analysis $hold [get_ports {scan_en scan_mode}]
     set setup_before($hold) [sta::worst_slack -max]
     foreach pin [get_pins -hierarchical *] {
       set s [get_property $pin slew_max]
-      if {[string is double -strict $s] && $s > $threshold} {
+      if {[string is double -strict $s] && $s > [pin_threshold [get_full_name $pin]]} {
         dict set slews [get_full_name $pin] $s
       }
     }
   }
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-  # Drivers of every net with a pin over the threshold
+  # Every net with a pin over the threshold, and its driver. Keyed by net,
+  # so that a slice that drives several such nets is named with each of them.
   set drivers [dict create]
   set over [dict size $slews]
   foreach pin_name [dict keys $slews] {
@@ -110,16 +103,18 @@ if {$::env(SLEW_STEP) eq "find"} {
       continue
     }
     foreach drv [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $drv]] [get_full_name $net]
+      dict set drivers [get_full_name $net] [get_full_name [get_cells -of_objects $drv]]
     }
     foreach port [get_ports -quiet -of_objects $net -filter "direction==input"] {
-      dict set drivers "port [get_full_name $port]" [get_full_name $net]
+      dict set drivers [get_full_name $net] "port [get_full_name $port]"
     }
   }
-  puts $summary [format "%d pins over %.1f ps at SS on %d nets" $over $threshold [dict size $drivers]]
+  puts $summary [format "%d pins over %.1f ps (a slice input over %.0f%% of its budget) at SS on %d nets" \
+    $over $threshold [expr {100 * $share}] [dict size $drivers]]
 
   set swaps {}
-  dict for {name net_name} $drivers {
+  set swapped [dict create]
+  dict for {net_name name} $drivers {
     set net [get_nets $net_name]
     set before [net_slew $net]
     set inst [$block findInst $name]
@@ -138,7 +133,13 @@ if {$::env(SLEW_STEP) eq "find"} {
         $name $net_name $before [$master getName]]
       continue
     }
+    if {[dict exists $swapped $name]} {
+      puts $summary [format "also       %-30s net %-30s %6.1f ps: its driver is swapped for net %s" \
+        $name $net_name $before [dict get $swapped $name]]
+      continue
+    }
     replace_cell $name $twin
+    dict set swapped $name $net_name
     lappend swaps [list $name [$master getName] $twin $net_name $before]
   }
   set out [open $list_file w]
@@ -152,7 +153,7 @@ if {$::env(SLEW_STEP) eq "find"} {
   close $out
   # What the swaps leave over the cells' limit, block pins included: sign-off
   # judges no slew at a slice's input, whose view carries no limit
-  dict for {name net_name} $drivers {
+  dict for {net_name name} $drivers {
     set after [net_slew [get_nets $net_name]]
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [string match TIE* [[$inst getMaster] getName]]} {
@@ -160,6 +161,14 @@ if {$::env(SLEW_STEP) eq "find"} {
     }
     if {$after > 320.0} {
       puts $summary [format "over 320 ps after: net %-30s %6.1f ps (driver %s)" $net_name $after $name]
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==input"] {
+      set pin_name [get_full_name $pin]
+      set limit [expr {[pin_threshold $pin_name] / $share}]
+      set s [get_property $pin slew_max]
+      if {$limit < 320.0 && [string is double -strict $s] && $s > $limit} {
+        puts $summary [format "over budget after: %-30s %6.1f ps against %.1f (net %s)" $pin_name $s $limit $net_name]
+      }
     }
   }
   # Setup is read in the functional mode only: this SDC gives shift's clock

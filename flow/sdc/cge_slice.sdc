@@ -26,12 +26,31 @@ if {[info exists ::env(SCAN_HOLD)]} {
 
 # DRIVERS AND LOADS
 
-# Views for the top are written with SLICE_VIEWS set and no driving cell,
-# because write_timing_model adds the driver's delay to every arc.
-if {![info exists ::env(SLICE_VIEWS)]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Each pin group has one budget that both levels use
+# (cge_slice_budgets.tcl): the slice takes that transition on its inputs and
+# that load on its outputs, and its views carry the same figures as limits
+# for the top. Views for the top are written with SLICE_VIEWS set and no
+# input transition, so that the view's tables start from the pins alone.
+source [file join [file dirname [info script]] cge_slice_budgets.tcl]
+dict for {group budget} $slice_budgets {
+    lassign $budget direction figure
+    set ports {}
+    foreach port [get_ports -quiet "${group}*"] {
+        if {[regsub {\[[0-9]+\]$} [get_full_name $port] {}] eq $group} {
+            lappend ports $port
+        }
+    }
+    if {[llength $ports] == 0} {
+        error "cge_slice.sdc: budget group $group matches no port"
+    }
+    if {$direction eq "input"} {
+        if {![info exists ::env(SLICE_VIEWS)]} {
+            set_input_transition $figure $ports
+        }
+    } else {
+        set_load $figure $ports
+    }
 }
-set_load 4 [all_outputs]
 
 # DERATES
 

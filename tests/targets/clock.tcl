@@ -145,6 +145,19 @@ proc functional {pins} {
   }
 }
 
+# Minimum, 5%, 50%, 95% and maximum of a list of times, nearest rank
+proc percentiles {times} {
+  set sorted [lsort -real $times]
+  set n [llength $sorted]
+  lmap share {0.0 0.05 0.5 0.95 1.0} {
+    lindex $sorted [expr {int(round($share * ($n - 1)))}]
+  }
+}
+
+proc percentile_text {times} {
+  format "%.1f / %.1f / %.1f / %.1f / %.1f ps" {*}[percentiles $times]
+}
+
 proc range_text {figures} {
   lassign $figures low high mean count
   format "%.1f to %.1f ps over %d registers" $low $high $count
@@ -168,10 +181,11 @@ if {[llength $own] == 0} {
 # SLICE PORT REGISTERS
 # Written for the top's session, as arrivals from the slice's own clock port
 if {$target_level eq "slice"} {
-  set ports [spread [port_registers [functional [all_inputs -no_clocks]] [functional [all_outputs]]]]
+  set port_times [port_registers [functional [all_inputs -no_clocks]] [functional [all_outputs]]]
+  set ports [spread $port_times]
   set channel [open $::env(PORTS_FILE) w]
   puts $channel [list corner $corner database [file normalize $::env(TARGET_DB)] \
-    tree_built $tree_built parasitics $parasitics ports $ports]
+    tree_built $tree_built parasitics $parasitics ports $ports times [lsort -real $port_times]]
   close $channel
   if {[llength $ports] > 0} {
     puts "slice port registers: [range_text $ports]"
@@ -188,6 +202,17 @@ if {$target_level eq "top"} {
     set channel [open $::env(PORTS_FILE)]
     set slice_ports [read $channel]
     close $channel
+  }
+  # The view's shortest and longest clock paths at this corner
+  set view_file $::env(SLICE_DIR)/cge_slice_$corner.lib
+  if {[file exists $view_file]} {
+    set channel [open $view_file]
+    set text [read $channel]
+    close $channel
+    if {[regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\).*?max_clock_tree_path;.*?values\("([0-9.]+)"\)} \
+        $text -> shortest longest]} {
+      set view_paths [list $shortest $longest]
+    }
   }
   foreach index {0 1 2 3} {
     set key clock_skew_top_slice${index}_$corner
@@ -231,7 +256,8 @@ if {$target_level eq "top"} {
         lappend outputs $pin
       }
     }
-    set facing [spread [port_registers $outputs $inputs]]
+    set facing_times [port_registers $outputs $inputs]
+    set facing [spread $facing_times]
     if {[llength $facing] == 0} {
       report 0 $key "not measured (no top register faces $instance)"
       continue
@@ -244,6 +270,18 @@ if {$target_level eq "top"} {
     set note $tree_note
     if {![dict get $slice_ports tree_built]} {
       append note ", no clock tree in the slice"
+    }
+    # Arrivals (minimum, 5%, 50%, 95%, maximum): the facing registers, the
+    # slice's port registers at the pin's arrival plus their own latency, and
+    # the slice's registers through the view, at the pin's arrival plus the
+    # view's shortest and longest clock path
+    puts "ARRIVALS $instance $corner facing [percentile_text $facing_times]"
+    if {[dict exists $slice_ports times]} {
+      puts "ARRIVALS $instance $corner ports [percentile_text [lmap t [dict get $slice_ports times] {expr {$pin_arrival + $t}}]]"
+    }
+    if {[info exists view_paths]} {
+      puts [format "ARRIVALS %s %s view %.1f to %.1f ps (pin %.1f ps)" $instance $corner \
+        [expr {$pin_arrival + [lindex $view_paths 0]}] [expr {$pin_arrival + [lindex $view_paths 1]}] $pin_arrival]
     }
     report [expr {$tree_built && [dict get $slice_ports tree_built] && $high - $low <= 30.0}] $key \
       [format "%.1f ps (top %s, slice %s, slice pin %.1f ps, %s, at most 30 ps)" \

@@ -26,7 +26,7 @@ session() {
     timeout "$time_limit" "$openroad" -exit -no_init -threads "$threads" "$script" > "$log" 2>&1
   local status=$?
   if [ "${quiet:-0}" = 0 ]; then
-    grep -E '^(PASS|FAIL) ' "$log"
+    grep -E '^(PASS|FAIL|ARRIVALS) ' "$log"
   fi
   if ! grep -q '^checked [0-9]* targets' "$log"; then
     echo "FAIL $name ended early with status $status (see $log)"
