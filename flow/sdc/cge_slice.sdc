@@ -27,10 +27,11 @@ if {[info exists ::env(SCAN_HOLD)]} {
 # DRIVERS AND LOADS
 
 # Each pin group has one budget that both levels use
-# (cge_slice_budgets.tcl): the slice takes that transition on its inputs and
-# that load on its outputs, and its views carry the same figures as limits
-# for the top. Views for the top are written with SLICE_VIEWS set and no
-# input transition, so that the view's tables start from the pins alone.
+# (cge_slice_budgets.tcl): the slice takes that transition on its inputs, as
+# a driving cell through a port load that gives it at SS, and that load on
+# its outputs, and its views carry the same figures as limits for the top.
+# Views for the top are written with SLICE_VIEWS set and no driving cell,
+# because write_timing_model adds the driver's delay to every arc.
 source [file join [file dirname [info script]] cge_slice_budgets.tcl]
 dict for {group budget} $slice_budgets {
     lassign $budget direction figure
@@ -45,7 +46,8 @@ dict for {group budget} $slice_budgets {
     }
     if {$direction eq "input"} {
         if {![info exists ::env(SLICE_VIEWS)]} {
-            set_input_transition $figure $ports
+            set_driving_cell -lib_cell $slice_input_driver -pin Y $ports
+            set_load [slice_input_load $figure] $ports
         }
     } else {
         set_load $figure $ports
