@@ -27,9 +27,9 @@ if {[info exists ::env(SCAN_HOLD)]} {
 # DRIVERS AND LOADS
 
 # Each pin group has one budget that both levels use
-# (cge_slice_budgets.tcl): the slice takes that transition on its inputs, as
-# a driving cell through a port load that gives it at SS, and that load on
-# its outputs, and its views carry the same figures as limits for the top.
+# (cge_slice_budgets.tcl): the slice takes that load on its outputs, its
+# inputs are driven by sign-off's BUFx4 (an input budget binds the top
+# only, see there), and its views carry every figure as a limit for the top.
 # Views for the top are written with SLICE_VIEWS set and no driving cell,
 # because write_timing_model adds the driver's delay to every arc.
 source [file join [file dirname [info script]] cge_slice_budgets.tcl]
@@ -47,7 +47,6 @@ dict for {group budget} $slice_budgets {
     if {$direction eq "input"} {
         if {![info exists ::env(SLICE_VIEWS)]} {
             set_driving_cell -lib_cell $slice_input_driver -pin Y $ports
-            set_load [slice_input_load $figure] $ports
         }
     } else {
         set_load $figure $ports

@@ -1,8 +1,8 @@
 # SLICE PIN BUDGETS
 # One figure for each pin group of cge_slice, used by both levels:
-#   - cge_slice.sdc constrains the slice with it: on an input group, the
-#     transition (ps) that a driving cell gives through a port load (the
-#     model below); on an output group, the load (fF);
+#   - cge_slice.sdc constrains the slice's outputs with it, as the load
+#     (fF); its inputs keep sign-off's BUFx4 driver (below), so an input
+#     budget (ps) binds the top only;
 #   - abstract.tcl writes it into the slice's Liberty views, as max_transition
 #     on the input pins and max_capacitance on the output pins, so that the
 #     top's repair and sign-off hold the top's nets to it;
@@ -47,21 +47,18 @@ set slice_budgets {
   scan_out   {output  30}
 }
 
-# SIGN-OFF'S DRIVER MODEL OF AN INPUT BUDGET
-# Sign-off's sdc check wants every input driven by the specification's
+# SIGN-OFF'S DRIVER ON THE INPUTS
+# Sign-off's sdc check wants every slice input driven by the specification's
 # BUFx4_ASAP7_75t_R (signoff/cge_slice.toml), and in the timer a driving
-# cell overrides set_input_transition. So the slice's SDC models an input
-# budget as that cell driving the port through the top's wire, a load of
-# C fF on the port, which gives the budget's transition at SS: the cell's
-# SS slew at a port read 15.2 ps plus 2.413 ps a fF from 5 to 50 fF (27.3 ps
-# at 5 fF, 135.9 ps at 50 fF, and 284.7 ps at 110 fF), so that
-# C = (T - 15.2) / 2.413. The slice's own wire from the pin to its port
-# buffer comes on top. The cell's delay into that load is timed as part of
-# the input path, after the port's input delay.
+# cell overrides set_input_transition, so the slice's SDC cannot take an
+# input budget as a transition (0f1d0ec failed the check on 236 inputs).
+# The budget as that cell through a port load (8d464de) gave 446 ps at a
+# port of slice 0's placement estimate for 280 wanted, over the cells' 320
+# ps, since its load was taken from a wrong reading; it was stopped before
+# layout (route-12). Until a load that gives the budget is set and run, the
+# inputs keep the BUFx4 alone, as in release 1.0, and the input budgets hold
+# the top only, through the views.
 set slice_input_driver BUFx4_ASAP7_75t_R
-proc slice_input_load {transition} {
-  expr {max(0.0, ($transition - 15.2) / 2.413)}
-}
 
 # The budget of one pin, by the name of its group ("smp_data[3]" is in
 # smp_data); an empty list for a pin of no group.
