@@ -317,6 +317,63 @@ the slice's own reference register above.
      - 0.096 um
      - ``route-07``
 
+Slice pin budgets
+~~~~~~~~~~~~~~~~~
+
+From cb3d414, each pin group of the slice has one budget that both levels
+read (``flow/sdc/cge_slice_budgets.tcl``): the slice's views carry it as
+``max_transition`` on its inputs and ``max_capacitance`` on its outputs,
+which the top must deliver within, and the slice's SDC loads each output
+with it. The slice's inputs stay driven by BUFx4 with no load, which is
+sign-off's driver rule, so the slice itself is not yet timed at its input
+budgets (see "What is not signed off"). The figures came from the rebuilt
+release 1.0 top's extraction at SS (``budget-01``): a quarter over the worst
+that the top gave each group, capped at 280 ps and 30 fF where the top's
+long wires over slices 1 and 2 made more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget
+     - Worst in release 1.0's context, SS
+     - Run
+   * - ``core_clk``
+     - 30 ps
+     - 19.7 ps
+     - ``budget-01``
+   * - ``core_rst_n``
+     - 150 ps
+     - 119.3 ps
+     - ``budget-01``
+   * - ``smp_valid``, ``smp_data``, ``smp_time``, ``smp_epoch``
+     - 280 ps
+     - 223.7, 447.9, 378.8, 485.4 ps
+     - ``budget-01``
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 280 ps
+     - 262.3, 322.7, 388.6, 364.6 ps
+     - ``budget-01``
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - 80, 220, 280 ps
+     - 59.5, 169.3, 327.7 ps
+     - ``budget-01``
+   * - ``grd_valid``, ``grd_source``
+     - 30, 25 fF
+     - 26.4, 18.4 fF
+     - ``budget-01``
+   * - ``grd_group``, ``grd_value``, ``cfg_rvalid``
+     - 10 fF each
+     - 5.0, 4.5, 4.6 fF
+     - ``budget-01``
+   * - ``cfg_rdata``, ``scan_out``
+     - 30 fF each
+     - 41.0, 41.2 fF
+     - ``budget-01``
+
+``make slice-context`` gives the same table for a routed top. No release
+has these budgets yet, so no routed figure against them is given here.
+
 Slack that sign-off found with these budgets (function mode). Sign-off does
 not report input paths apart from the others, so the setup figure covers
 them together with every internal path.
@@ -964,6 +1021,14 @@ carries the slow edge into the slice and passes; it does not check the
 limit. A trial with the limit written into the views removed these but
 left one slice-driven pin at 330.4 ps and a worse top-to-slice skew
 (``runs/slew-03.rst``).
+
+From cb3d414 the views carry the budgets of "Slice pin budgets" as limits,
+so that the top's repair and sign-off judge these pins; no release has been
+built with them yet. The slice is still timed with BUFx4 on its inputs, not
+at its input budgets: sign-off's sdc check wants that driver on every
+input and a driving cell overrides ``set_input_transition``, and the first
+model of a budget as that driver through a port load read 446 ps at slice
+0's ports (``runs/route-11.rst``).
 
 Sign-off's checks also have limits of coverage that the chip team should
 know:

@@ -385,6 +385,76 @@ Runs
      - 0
      - 0 (router), passed
      - 462.0 x 92.6 um
+   * - ``budget-01``
+     - 3cf82e5, empty build (release 1.0 rebuilt)
+     - slice, top
+     - final; the slice pins' context
+     - slice +30.5 ps, top +23.2 ps (flow's report)
+     - 0
+     - +1.0 ps slice (flow's report)
+     - 0
+     - not run
+     - as ``route-10``
+   * - ``place-04``
+     - 3cf82e5 scan netlist, trial scripts
+     - top
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 462.0 x 92.6 um
+   * - ``cts-05``
+     - 3cf82e5 placement, trial scripts
+     - top
+     - global route (trials 3 and 4)
+     - not timed in func
+     - not timed in func
+     - not timed in func
+     - 0
+     - not routed
+     - 462.0 x 92.6 um
+   * - ``slew-04``
+     - 0f1d0ec script on the rebuilt release 1.0 top
+     - top
+     - slew repair's find step
+     - +23.2 ps (the step's own reading)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 462.0 x 92.6 um
+   * - ``route-11``
+     - 0f1d0ec, empty build
+     - slice
+     - final; sign-off not run (its SDC fails ``sdc``)
+     - +32.9 ps (flow's report)
+     - 0
+     - +0.6 ps (flow's report)
+     - 0
+     - not run
+     - 90.2 x 90.2 um
+   * - ``route-11``
+     - 0f1d0ec, empty build
+     - top
+     - detailed route, unfinished at 20:12
+     - not timed in func
+     - not timed in func
+     - not timed in func
+     - 0
+     - 1,971 markers in the router's latest iteration
+     - 462.0 x 92.6 um
+   * - ``route-12``
+     - 8d464de, empty build
+     - slice
+     - global route, stopped
+     - not timed in func
+     - not timed in func
+     - not timed in func
+     - 0
+     - not routed
+     - 90.2 x 90.2 um
 
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little
