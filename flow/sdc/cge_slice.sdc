@@ -27,9 +27,11 @@ if {[info exists ::env(SCAN_HOLD)]} {
 # DRIVERS AND LOADS
 
 # Each pin group has one budget that both levels use
-# (cge_slice_budgets.tcl): the slice takes that load on its outputs, its
-# inputs are driven by sign-off's BUFx4 (an input budget binds the top
-# only, see there), and its views carry every figure as a limit for the top.
+# (cge_slice_budgets.tcl): the slice takes that load on its outputs, and
+# on each input sign-off's BUFx4 through the port load that gives that
+# transition at SS; its views carry every figure as a limit for the top.
+# core_clk takes no port load: the slice's own clock input is 12.3 fF, on
+# which the driver alone gives about 56 ps at SS, over the pin's 30 ps budget.
 # Views for the top are written with SLICE_VIEWS set and no driving cell,
 # because write_timing_model adds the driver's delay to every arc.
 source [file join [file dirname [info script]] cge_slice_budgets.tcl]
@@ -47,6 +49,9 @@ dict for {group budget} $slice_budgets {
     if {$direction eq "input"} {
         if {![info exists ::env(SLICE_VIEWS)]} {
             set_driving_cell -lib_cell $slice_input_driver -pin Y $ports
+            if {$group ne "core_clk"} {
+                set_load [format %.1f [slice_input_load $figure]] $ports
+            }
         }
     } else {
         set_load $figure $ports
@@ -72,7 +77,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 # 500 ps leaves the top about 250 ps for its placement and the clock skew
 # between the levels. The slice keeps 888.8 - 500 - 25 = 363.8 ps for its
 # port buffer, wire and register, which is ample for a register within a few
-# microns of the pin.
+# microns of the pin. On an input, the driver's delay into its budget load
+# (133.3 ps at smp_data[0], SS, for 280 ps) comes out of those 363.8 ps
+# too, which counts part of the top's wire twice: pessimistic by that much.
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set port_budget [expr {$shift ? 3000 : 500}]
