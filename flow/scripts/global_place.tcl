@@ -132,6 +132,54 @@ if {$level eq "top"} {
     [llength $held_rows] [expr {double([$placer_core xMin]) / $dbu}] [expr {double([$placer_core xMax]) / $dbu}]]
 }
 
+# CHANNEL MOUTHS
+# A buffer's pins are all on its west edge, so every buffer but the
+# westmost faces a channel 7.1 um wide between two buffers, and its nets
+# leave through the channel's mouths to the south and north bands. In
+# route-11 (0f1d0ec) the south mouth between the credit buffers 2 and 3
+# left global placement 71% full (55.5 um2 of cells on 78 um2 at x 252.5
+# to 259, y 5 to 17), and the hold buffers at the fabric pins below it then
+# pushed 59 output port buffers into it, which made it 95% full after the
+# tree's legalization: detailed route ended its thirteenth round with 776
+# markers, 744 of them in that mouth, where release 1.0's top ended with
+# none. Each mouth of a channel between facing buffers gets a partial
+# blockage that global placement fills to half at most.
+set mouth_density 50
+set mouths 0
+if {$level eq "top"} {
+  set core [$block getCoreArea]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set row_bottoms [lsort -integer [dict keys $rows]]
+  foreach bottom $row_bottoms {
+    set macros [lsort -integer -index 0 [dict get $rows $bottom]]
+    foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+      set gap [expr {[lindex $right 0] - [lindex $left 1]}]
+      if {$gap > round(10.0 * $dbu)} continue
+      set spans {}
+      if {$bottom == [lindex $row_bottoms 0]} {
+        lappend spans [list [$core yMin] $bottom]
+      }
+      if {$bottom == [lindex $row_bottoms end]} {
+        lappend spans [list [lindex $left 2] [$core yMax]]
+      }
+      foreach span $spans {
+        set mouth [odb::dbBlockage_create $block [lindex $left 1] [lindex $span 0] [lindex $right 0] [lindex $span 1]]
+        $mouth setMaxDensity $mouth_density
+        incr mouths
+      }
+    }
+  }
+  puts "channel mouths: $mouths partial blockages at $mouth_density%"
+  if {$mouths != 4} {
+    error "global_place: found $mouths channel mouths, the floorplan has 4"
+  }
+}
+
 # PLACEMENT WITHOUT PINS
 global_placement -skip_io -density $density
 
