@@ -143,9 +143,12 @@ if {$level eq "top"} {
 # tree's legalization: detailed route ended its thirteenth round with 776
 # markers, 744 of them in that mouth, where release 1.0's top ended with
 # none. Each mouth of a channel between facing buffers gets a partial
-# blockage that global placement fills to half at most.
+# blockage that global placement fills to half at most. The legalizer
+# takes a partial blockage as a full one (the mouths' edge cells then failed
+# its row check), so the blockages are taken out after global placement,
+# and the later legalizations may fill the room that they kept.
 set mouth_density 50
-set mouths 0
+set mouths {}
 if {$level eq "top"} {
   set core [$block getCoreArea]
   set rows [dict create]
@@ -170,13 +173,13 @@ if {$level eq "top"} {
       foreach span $spans {
         set mouth [odb::dbBlockage_create $block [lindex $left 1] [lindex $span 0] [lindex $right 0] [lindex $span 1]]
         $mouth setMaxDensity $mouth_density
-        incr mouths
+        lappend mouths $mouth
       }
     }
   }
-  puts "channel mouths: $mouths partial blockages at $mouth_density%"
-  if {$mouths != 4} {
-    error "global_place: found $mouths channel mouths, the floorplan has 4"
+  puts "channel mouths: [llength $mouths] partial blockages at $mouth_density%"
+  if {[llength $mouths] != 4} {
+    error "global_place: found [llength $mouths] channel mouths, the floorplan has 4"
   }
 }
 
@@ -244,6 +247,10 @@ if {$level eq "top"} {
   if {$strays > 0} {
     error "global_place: $strays core_clk registers or clock gates left the centre fence"
   }
+}
+
+foreach mouth $mouths {
+  odb::dbBlockage_destroy $mouth
 }
 
 connect_supplies
