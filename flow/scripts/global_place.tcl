@@ -148,6 +148,7 @@ if {$level eq "top"} {
 # its row check), so the blockages are taken out after global placement,
 # and the later legalizations may fill the room that they kept.
 set mouth_density 50
+set fabric_band_density 75
 set mouths {}
 if {$level eq "top"} {
   set core [$block getCoreArea]
@@ -181,6 +182,24 @@ if {$level eq "top"} {
   if {[llength $mouths] != 4} {
     error "global_place: found [llength $mouths] channel mouths, the floorplan has 4"
   }
+
+  # FABRIC BAND
+  # The band between the fabric pins on the south edge and the lower row of
+  # buffers holds the fabric's port buffers and capture registers, and
+  # after the tree the hold buffers of its inputs, which the tree's stage
+  # adds at the pins and legalizes by pushing the rest north. With the
+  # mouths alone (c71c605) the band held 797 um2 of cells after placement
+  # and 949 after the tree (76% of its 1,253 um2), and x 253 to 263, y 4 to
+  # 17 86%, against 76% with release 1.0's placement on the same slice
+  # views; detailed route still left 4,193 markers after its second round,
+  # nearly all there. Global placement fills the band to
+  # fabric_band_density percent at most, which keeps room for what the
+  # later stages add.
+  set band_density $fabric_band_density
+  set band [odb::dbBlockage_create $block $x_low [$core yMin] $x_high [lindex $row_bottoms 0]]
+  $band setMaxDensity $band_density
+  lappend mouths $band
+  puts "fabric band: x [expr {double($x_low) / $dbu}] to [expr {double($x_high) / $dbu}] um, to y [expr {double([lindex $row_bottoms 0]) / $dbu}] um, at $band_density%"
 }
 
 # PLACEMENT WITHOUT PINS
