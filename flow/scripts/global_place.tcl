@@ -185,16 +185,18 @@ if {$level eq "top"} {
 
   # FABRIC BAND
   # The band between the fabric pins on the south edge and the lower row of
-  # buffers holds the fabric's port buffers and capture registers, and
-  # after the tree the hold buffers of its inputs, which the tree's stage
-  # adds at the pins and legalizes by pushing the rest north. With the
-  # mouths alone (c71c605) the band held 797 um2 of cells after placement
-  # and 949 after the tree (76% of its 1,253 um2), and x 253 to 263, y 4 to
-  # 17 86%, against 76% with release 1.0's placement on the same slice
-  # views; detailed route still left 4,193 markers after its second round,
-  # nearly all there. Global placement fills the band to
-  # fabric_band_density percent at most, which keeps room for what the
-  # later stages add.
+  # buffers (73.7 x 17.0 um) holds the fabric's port buffers and capture
+  # registers, and after the tree the hold buffers of its inputs, which the
+  # tree's stage adds at the pins and legalizes by pushing the rest north.
+  # With the mouths alone (c71c605, cb3d414's slice) the band held 739 um2
+  # of cells after placement and 885 after the tree, 70% of it, but its
+  # east end (x 253 to 263, y 4 to 17) 86%, against 76% there with release
+  # 1.0's global placement on the same slice views (the band 75%): detailed
+  # route still left 4,193 markers after its second round, nearly all
+  # there. Global placement fills the band to fabric_band_density percent
+  # at most, which keeps room for what the later stages add: at 75 the
+  # band held 624 um2 after placement and 762 after the tree (61%), its
+  # east end 68%.
   set band_density $fabric_band_density
   set band [odb::dbBlockage_create $block $x_low [$core yMin] $x_high [lindex $row_bottoms 0]]
   $band setMaxDensity $band_density
