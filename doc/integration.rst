@@ -320,13 +320,22 @@ the slice's own reference register above.
 Slice pin budgets
 ~~~~~~~~~~~~~~~~~
 
-From cb3d414, each pin group of the slice has one budget that both levels
-read (``flow/sdc/cge_slice_budgets.tcl``): the slice's views carry it as
-``max_transition`` on its inputs and ``max_capacitance`` on its outputs,
-which the top must deliver within, and the slice's SDC loads each output
-with it. The slice's inputs stay driven by BUFx4 with no load, which is
-sign-off's driver rule, so the slice itself is not yet timed at its input
-budgets (see "What is not signed off"). The figures came from the rebuilt
+Each pin group of the slice has one budget that both levels read
+(``flow/sdc/cge_slice_budgets.tcl``, from cb3d414): the slice's views carry
+it as ``max_transition`` on its inputs and ``max_capacitance`` on its
+outputs, which the top must deliver within, and the slice's SDC loads each
+output with it. From eaecfa8 each input but ``core_clk`` is driven by
+sign-off's BUFx4 through the port load that gives the input's budget at SS
+(read off the cell's table, with the timer's late derate of 1.05 on the
+slew): 72.5 fF for 280 ps, 56.5 fF for 220 ps, 37.8 fF for 150 ps and
+18.9 fF for 80 ps. On the routed slice of cb3d414 the timer then read 290.0 ps at
+``smp_data[0]`` (its own 2.8 fF on top of the load), 152.1 ps at
+``core_rst_n``, 81.7 ps at ``scan_en`` and 222.5 ps at ``scan_mode``, so the
+slice is timed at a little more than its budgets. The driver's delay into
+that load (133 ps at ``smp_data[0]``) comes out of the slice's share of the
+input paths, which is pessimistic by part of the top's wire. ``core_clk``
+takes no load: the slice's own clock input (12.3 fF) gives about 56 ps with
+the driver alone, over its 30 ps budget. The figures came from the rebuilt
 release 1.0 top's extraction at SS (``budget-01``): a quarter over the worst
 that the top gave each group, capped at 280 ps and 30 fF where the top's
 long wires over slices 1 and 2 made more.

@@ -43,11 +43,13 @@ priority.
   read 35 ps later than those of slices 0 and 3 there, against 6 ps in the
   stage's own estimate with the clock wires' M5 RC, so this estimate cannot
   judge the offsets.
-- Top, detailed route: started at 18:53 and still in its repair iterations
-  at 20:12 (1,971 markers in the latest, falling from 2,567 over four
-  iterations), under the load above. Release 1.0's top routed to 0 in 7
-  rounds. The layout record stops here; the clock offset stage, sign-off
-  and ``make targets`` did not run on it.
+- Top, detailed route: started at 18:53; markers by round 11,162, 4,827,
+  4,378, 2,567, 2,138, 1,995, 1,924, 1,910, 1,625, 1,275, 932, 783 and 776
+  when it was stopped at 21:22, in its thirteenth round, under the load
+  above. Release 1.0's top routed to 0 in 7 rounds. 744 of the last 776
+  lay in one patch of the south band (``place-05`` found the cause). The
+  layout record stops here; the clock offset stage, sign-off and ``make
+  targets`` did not run on it.
 
 route-12 (8d464de)
 ------------------

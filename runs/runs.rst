@@ -455,6 +455,36 @@ Runs
      - 0
      - not routed
      - 90.2 x 90.2 um
+   * - ``place-05``
+     - 3cf82e5's global placement and tree on cb3d414's slice views
+     - top
+     - detailed route
+     - not timed in func
+     - not timed in func
+     - not timed in func
+     - 0
+     - 0 after 7 rounds (8,540, 1,803, 1,526, 141, 39, 2, 2)
+     - 462.0 x 92.6 um
+   * - ``place-05``
+     - c71c605 (channel mouths), cb3d414's slice views
+     - top
+     - detailed route, stopped
+     - not timed in func
+     - not timed in func
+     - not timed in func
+     - 0
+     - 4,193 after 3 rounds (10,980, 4,760)
+     - 462.0 x 92.6 um
+   * - ``place-05``
+     - 32f8f5c (fabric band at 75%), cb3d414's slice views
+     - top
+     - detailed route
+     - not timed in func
+     - not timed in func
+     - not timed in func
+     - 0
+     - 36 after 9 rounds (8,864, 2,544, 2,081, 197, 93, 81, 81, 38); stopped
+     - 462.0 x 92.6 um
 
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little
