@@ -251,7 +251,7 @@ if {$level eq "top"} {
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
       set name clock_facing_${key}_$facing_buffers
       set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block clock_facing_net_${key}_$facing_buffers]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $root_net
       [$buffer findITerm Y] connect $net
@@ -782,5 +782,7 @@ detailed_placement -max_displacement $displacement
 check_placement -verbose
 connect_supplies
 report_design_area
+source [file join [file dirname [info script]] net_names.tcl]
+check_net_names $block
 
 write_db $::env(STAGE_OUT)
