@@ -288,67 +288,83 @@ if {$step eq "slice"} {
     lappend swaps $line
   }
   close $channel
-  # Hold at the registers of each facing root whose cells changed, in both
-  # of sign-off's modes
+  # Hold at the registers of each facing root whose cells changed, and on
+  # every path into or out of each slice whose trunk changed, in both of
+  # sign-off's modes. Each mode is timed once for all of them: with a
+  # retiming for each root and mode, route-13's 80 roots took over 40
+  # minutes.
   set roots [lsort -unique [lmap swap $swaps {
     set tag [lindex $swap 3]
     if {[lindex $tag 0] ne "facing"} continue
     lindex $tag 1
   }]]
+  set root_pins [dict create]
   foreach name $roots {
-    set mine [lsearch -all -inline -index 3 $swaps [list facing $name]]
     set output [get_pins -of_objects [get_cells $name] -filter "direction==output"]
     set registers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]]
+    dict set root_pins $name [get_pins -of_objects $registers -filter "direction==input"]
+  }
+  set slices {}
+  foreach index {0 1 2 3} {
+    if {[llength [lsearch -all -inline -index 3 $swaps u_slice$index]] > 0} {
+      lappend slices u_slice$index
+    }
+  }
+  proc worst_min {pins} {
     set worst Inf
-    foreach hold {0 1} {
-      set_case_analysis $hold [get_ports {scan_en scan_mode}]
-      foreach pin [get_pins -of_objects $registers -filter "direction==input"] {
-        set s [get_property $pin slack_min]
-        if {[string is double -strict $s] && $s < $worst} {
-          set worst $s
-        }
+    foreach pin $pins {
+      set s [get_property $pin slack_min]
+      if {[string is double -strict $s] && $s < $worst} {
+        set worst $s
       }
     }
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    if {$worst < $hold_margin} {
+    return $worst
+  }
+  set worst [dict create]
+  foreach hold {0 1} {
+    set_case_analysis $hold [get_ports {scan_en scan_mode}]
+    foreach name $roots {
+      set s [worst_min [dict get $root_pins $name]]
+      if {![dict exists $worst $name] || $s < [dict get $worst $name]} {
+        dict set worst $name $s
+      }
+    }
+    foreach slice $slices {
+      set s [worst_min [get_pins $slice/*]]
+      if {![dict exists $worst $slice] || $s < [dict get $worst $slice]} {
+        dict set worst $slice $s
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+  foreach name $roots {
+    set mine [lsearch -all -inline -index 3 $swaps [list facing $name]]
+    set s [dict get $worst $name]
+    if {$s < $hold_margin} {
       foreach swap $mine {
         lassign $swap cell old new
         replace_cell $cell $old
       }
-      puts $summary [format "facing %s: %d swaps taken back, hold %.1f ps at FF at its registers" $name [llength $mine] $worst]
+      puts $summary [format "facing %s: %d swaps taken back, hold %.1f ps at FF at its registers" $name [llength $mine] $s]
     } else {
-      puts $summary [format "facing %s: %d swaps kept, hold %.1f ps at FF at its registers" $name [llength $mine] $worst]
+      puts $summary [format "facing %s: %d swaps kept, hold %.1f ps at FF at its registers" $name [llength $mine] $s]
     }
   }
-
-  # Hold on every path into or out of each slice whose trunk changed, in
-  # both of sign-off's modes
-  foreach index {0 1 2 3} {
-    set slice u_slice$index
+  foreach slice $slices {
     set mine [lsearch -all -inline -index 3 $swaps $slice]
-    if {[llength $mine] == 0} continue
-    set worst Inf
-    foreach hold {0 1} {
-      set_case_analysis $hold [get_ports {scan_en scan_mode}]
-      foreach pin [get_pins $slice/*] {
-        set s [get_property $pin slack_min]
-        if {[string is double -strict $s] && $s < $worst} {
-          set worst $s
-        }
-      }
-    }
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    if {$worst < $hold_margin} {
+    set s [dict get $worst $slice]
+    if {$s < $hold_margin} {
       foreach swap $mine {
         lassign $swap name old new
         replace_cell $name $old
       }
-      puts $summary [format "%s: swaps taken back, hold %.1f ps at FF at its pins" $slice $worst]
+      puts $summary [format "%s: swaps taken back, hold %.1f ps at FF at its pins" $slice $s]
     } else {
       foreach swap $mine {
         puts $summary [format "swap %-32s %-22s -> %-22s" {*}[lrange $swap 0 2]]
       }
-      puts $summary [format "%s: %d swaps kept, hold %.1f ps at FF at its pins" $slice [llength $mine] $worst]
+      puts $summary [format "%s: %d swaps kept, hold %.1f ps at FF at its pins" $slice [llength $mine] $s]
     }
   }
   puts $summary [format "FF hold WNS %.1f ps before, %.1f ps after" $hold_before [sta::worst_slack -min]]
