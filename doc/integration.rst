@@ -1032,12 +1032,13 @@ left one slice-driven pin at 330.4 ps and a worse top-to-slice skew
 (``runs/slew-03.rst``).
 
 From cb3d414 the views carry the budgets of "Slice pin budgets" as limits,
-so that the top's repair and sign-off judge these pins; no release has been
-built with them yet. The slice is still timed with BUFx4 on its inputs, not
-at its input budgets: sign-off's sdc check wants that driver on every
-input and a driving cell overrides ``set_input_transition``, and the first
-model of a budget as that driver through a port load read 446 ps at slice
-0's ports (``runs/route-11.rst``).
+so that the top's repair and sign-off judge these pins, and from eaecfa8 the
+slice is timed with each input budget as sign-off's BUFx4 driving a port
+load (see there); no release has been built with them yet. In
+``route-13`` the top's slew repair stage found no slice input over 95% of
+its budget on the routed top at SS, and the slice's flow timing held with
+the loads (setup +24.7 ps at SS, hold +4.6 ps at FF); neither level was
+signed off in that run.
 
 Sign-off's checks also have limits of coverage that the chip team should
 know:

@@ -455,6 +455,26 @@ Runs
      - 0
      - not routed
      - 90.2 x 90.2 um
+   * - ``route-13``
+     - 32f8f5c, empty build
+     - slice
+     - final, views
+     - +24.7 ps (flow's report)
+     - 0
+     - +4.6 ps (flow's report)
+     - 0
+     - 0 after 7 rounds
+     - 90.2 x 90.2 um
+   * - ``route-13``
+     - 32f8f5c, empty build
+     - top
+     - clock offsets, stopped
+     - +28.2 ps (slew repair stage)
+     - not read
+     - not read
+     - 0
+     - 0 after 9 rounds
+     - 462.0 x 92.6 um
    * - ``place-05``
      - 3cf82e5's global placement and tree on cb3d414's slice views
      - top
