@@ -380,8 +380,49 @@ long wires over slices 1 and 2 made more.
      - 41.0, 41.2 fF
      - ``budget-01``
 
-``make slice-context`` gives the same table for a routed top. No release
-has these budgets yet, so no routed figure against them is given here.
+``make slice-context`` gives the same table for a routed top. On
+``route-13``'s routed top (32f8f5c; the slew repair stage's database and
+SPEF, since that run stopped before the final stage) every group stayed
+within its budget at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget
+     - Worst, SS
+     - Worst, FF
+   * - ``core_clk``, ``core_rst_n``
+     - 30, 150 ps
+     - 18.8, 57.5 ps
+     - 11.2, 41.5 ps
+   * - ``smp_valid``, ``smp_data``, ``smp_time``, ``smp_epoch``
+     - 280 ps
+     - 187.7, 264.3 (``u_slice3/smp_data[122]``), 182.5, 238.7 ps
+     - 141.6, 204.2, 131.9, 219.5 ps
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 280 ps
+     - 119.2, 82.3, 222.3, 253.4 ps
+     - 83.7, 53.5, 187.4, 217.7 ps
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - 80, 220, 280 ps
+     - 22.0, 80.3, 225.4 ps
+     - 11.5, 69.4, 145.1 ps
+   * - ``grd_valid``, ``grd_source``
+     - 30, 25 fF
+     - 7.7, 12.8 fF
+     - 8.1, 12.9 fF
+   * - ``grd_group``, ``grd_value``, ``cfg_rvalid``
+     - 10 fF each
+     - 5.2, 4.0, 4.3 fF
+     - 5.4, 4.1, 4.5 fF
+   * - ``cfg_rdata``, ``scan_out``
+     - 30 fF each
+     - 24.6, 29.0 fF (``u_slice0/scan_out[1]``)
+     - 24.7, 29.1 fF
+
+No release has these budgets yet; sign-off's electrical check has not
+judged them at either level.
 
 Slack that sign-off found with these budgets (function mode). Sign-off does
 not report input paths apart from the others, so the setup figure covers

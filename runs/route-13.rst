@@ -53,6 +53,13 @@ Top
   as they would have put 98.6 and 103.1 ps of slew on the next repeater
   (at most 75).
 
+Slice pins in context (``make slice-context`` with ``CONTEXT_DB`` and
+``CONTEXT_SPEF`` set to the slew repair stage's database and SPEF, run by
+hand after the stop): no group over its budget at SS or FF. Worst at SS
+264.3 ps of 280 (``u_slice3/smp_data[122]``) and 29.0 fF of 30
+(``u_slice0/scan_out[1]``), against 485.4 ps and 41.2 fF in release 1.0's
+context (``budget-01``); the table is in ``doc/integration.rst``.
+
 These skew figures were read with part of the facing nets' wires missing.
 The 62 facing buffers made by the tree's stage bore the names of their own
 nets, so each stage that read the top's SPEF (the slew repair's two, the
