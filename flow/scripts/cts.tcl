@@ -649,6 +649,11 @@ if {$level eq "top"} {
       break
     }
     incr facing_delays $inserted
+    # The delay cells go in at their roots' place; legalized, they stand
+    # up to 15 um apart and their wires add 10 to 25 ps each (route-13's
+    # clock_facing_3_35, 465.9 ps against a median of 379.8 ps). Each
+    # round is therefore judged on legal places.
+    detailed_placement -max_displacement {60 30}
     estimate_parasitics -placement
     set arrivals [facing_arrivals]
   }
@@ -737,6 +742,45 @@ if {$level eq "top"} {
   }
   puts [format "slice clock trunk: pins %s, slice insertion %.1f ps, facing registers %.1f ps, top registers %.1f ps" \
     [slice_arrivals] $insertion [facing_mean] [mean_register_arrival]]
+}
+
+# CLOCK CELLS HELD IN PLACE
+# The tree's arrivals are set on legal places from here on: its buffers,
+# gates and delay cells are legalized once more and then held FIRM, so that
+# the repairs' legalizations (here and at global route, up to 60 um) move
+# only data cells. In route-13 they moved the facing roots' delay cells
+# apart after their arrivals had been equalized.
+if {$level eq "top"} {
+  detailed_placement -max_displacement {60 30}
+  set held_clock 0
+  set frontier [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          set out Y
+        } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set out GCLK
+        } else {
+          continue
+        }
+        if {![$inst isFixed]} {
+          $inst setPlacementStatus FIRM
+          incr held_clock
+        }
+        set out_net [[$inst findITerm $out] getNet]
+        if {$out_net ne "NULL"} {
+          lappend next $out_net
+        }
+      }
+    }
+    set frontier $next
+  }
+  puts "clock cells held FIRM: $held_clock"
 }
 
 # PORT BUDGETS
