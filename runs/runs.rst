@@ -505,6 +505,56 @@ Runs
      - 0
      - 36 after 9 rounds (8,864, 2,544, 2,081, 197, 93, 81, 81, 38); stopped
      - 462.0 x 92.6 um
+   * - ``cts-06``
+     - 149628e's tree stage on ``route-13``'s placement (first trial)
+     - top
+     - targets on the final database
+     - -28.7 ps (slew repair stage)
+     - not read
+     - -13.9 ps (offset stage)
+     - 0
+     - 0 after 8 rounds
+     - 462.0 x 92.6 um
+   * - ``cts-06``
+     - as above, trunk rule without widths
+     - top
+     - targets on the final database
+     - +27.5 ps (slew repair stage)
+     - not read
+     - +6.3 ps (offset stage)
+     - 0
+     - 0 after 8 rounds
+     - 462.0 x 92.6 um
+   * - ``cts-06``
+     - as above, trunk rule of double width on M4 to M7
+     - top
+     - detailed route, stopped
+     - not timed in func
+     - not timed in func
+     - not timed in func
+     - 0
+     - 32 after 8 rounds (30 ``Rect Only`` on M5)
+     - 462.0 x 92.6 um
+   * - ``route-14``
+     - 149628e, empty build
+     - slice
+     - sign-off (PASS)
+     - +24.7 ps
+     - 0
+     - +4.6 ps
+     - 0
+     - 0 after 7 rounds
+     - 90.2 x 90.2 um
+   * - ``route-14``
+     - 149628e, empty build
+     - top
+     - sign-off (FAIL: slack, ir)
+     - +22.9 ps (output -28.1 ps)
+     - -28.1 ps (output)
+     - -13.9 ps
+     - 0
+     - 0 after 8 rounds
+     - 462.0 x 92.6 um
 
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little
