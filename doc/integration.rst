@@ -421,8 +421,53 @@ within its budget at SS and FF:
      - 24.6, 29.0 fF (``u_slice0/scan_out[1]``)
      - 24.7, 29.1 fF
 
-No release has these budgets yet; sign-off's electrical check has not
-judged them at either level.
+On ``route-14``'s final top (149628e, ``make signoff`` from an empty
+build; ``make slice-context`` on its final database and SPEF) every group
+stayed within its budget at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget
+     - Worst, SS
+     - Worst, FF
+   * - ``core_clk``, ``core_rst_n``
+     - 30, 150 ps
+     - 19.4, 108.8 ps
+     - 11.9, 86.3 ps
+   * - ``smp_valid``, ``smp_data``, ``smp_time``, ``smp_epoch``
+     - 280 ps
+     - 196.8, 245.9, 209.3, 265.4 ps (``u_slice0/smp_epoch[3]``)
+     - 141.4, 200.4, 155.6, 233.1 ps
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 280 ps
+     - 106.6, 128.6, 241.6, 225.9 ps
+     - 82.6, 86.4, 193.2, 178.3 ps
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - 80, 220, 280 ps
+     - 31.9, 80.8, 172.4 ps
+     - 16.4, 69.9, 107.3 ps
+   * - ``grd_valid``, ``grd_source``
+     - 30, 25 fF
+     - 7.7, 12.5 fF
+     - 8.1, 12.6 fF
+   * - ``grd_group``, ``grd_value``, ``cfg_rvalid``
+     - 10 fF each
+     - 5.2, 3.8, 4.2 fF
+     - 5.5, 4.0, 4.3 fF
+   * - ``cfg_rdata``, ``scan_out``
+     - 30 fF each
+     - 23.8, 23.9 fF (``u_slice2/scan_out[3]``)
+     - 23.9, 23.9 fF
+
+In the same run sign-off judged these budgets at both levels: the slice
+signed off (``SIGNOFF PASS``, setup +24.7 ps at SS and hold +4.6 ps at FF
+with each input driven through its budget's load and each output loaded
+with its budget), and the top's electrical check passed at SS, TT and FF
+in both modes against the limits in the slice views. The top itself was
+not signed off in that run (``slack`` and ``ir``), so no release carries
+these budgets yet.
 
 Slack that sign-off found with these budgets (function mode). Sign-off does
 not report input paths apart from the others, so the setup figure covers
@@ -1076,10 +1121,60 @@ From cb3d414 the views carry the budgets of "Slice pin budgets" as limits,
 so that the top's repair and sign-off judge these pins, and from eaecfa8 the
 slice is timed with each input budget as sign-off's BUFx4 driving a port
 load (see there); no release has been built with them yet. In
-``route-13`` the top's slew repair stage found no slice input over 95% of
-its budget on the routed top at SS, and the slice's flow timing held with
-the loads (setup +24.7 ps at SS, hold +4.6 ps at FF); neither level was
-signed off in that run.
+``route-14`` (149628e, from an empty build) sign-off judged them: the
+slice signed off with the loads, and the top's electrical check passed on
+every slice pin at every corner. That run's top was not signed off, on
+``slack`` and ``ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Run
+   * - ``cge_slice``
+     - ``SIGNOFF PASS``, 28 checks passed
+     - ``route-14``
+   * - ``cge_top``
+     - ``SIGNOFF FAIL``, 27 passed; output setup -28.1 ps at SS and hold
+       -13.9 ps at FF on slice 3's pins (its clock pin 40 ps late), IR drop
+       2.16% against 2%
+     - ``route-14``
+   * - ``cge_slice_a1``, ``cge_top_a1``
+     - not built: the A1 patches of release 1.0's scripts left new router
+       markers on the new A0s
+     - ``route-14``
+
+The skew between the top's and the slices' port registers in that run
+(``make targets``, final extraction), ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+   * - SS
+     - 25.3
+     - 36.3
+     - 19.1
+     - 82.5
+   * - TT
+     - 27.1
+     - 28.0
+     - 16.5
+     - 73.0
+   * - FF
+     - 30.4
+     - 25.1
+     - 20.7
+     - 71.2
+
+Release 1.0 (the table above) stays the released block until these close;
+``runs/route-14-arrivals.txt`` gives both runs' arrivals (minimum, 5%,
+50%, 95%, maximum) for each slice and corner.
 
 Sign-off's checks also have limits of coverage that the chip team should
 know:
