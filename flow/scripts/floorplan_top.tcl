@@ -117,7 +117,27 @@ for {set k 0} {$k < 4} {incr k} {
 foreach buffer $buffers {
   keep_out $buffer $macro_halo
 }
+
+# The credit and scale rows leave 2.49 um between them, and with 1.08 um
+# halos one row of it stayed. Over each pair the buffer grid takes the place
+# of the core's M5 straps and no M6 strap crosses the gap, so that row's
+# rails were fed only from the straps beside the pair, 16 um apart, and the
+# clock buffers that the tree put there dropped 2.16% (route-14). The
+# buffers' halos, which cut_rows takes in place of its own, grow in y to
+# close the gap while the rows are cut.
+proc buffer_halos {buffers halo_y} {
+  global dbu macro_halo
+  set halo_x [expr {round($macro_halo * $dbu)}]
+  set halo_y [expr {round($halo_y * $dbu)}]
+  foreach buffer $buffers {
+    odb::dbBox_destroy [$buffer getHalo]
+    odb::dbBox_create $buffer $halo_x $halo_y $halo_x $halo_y
+  }
+}
+set row_gap [expr {$north_y - $south_y - $buffer_height}]
+buffer_halos $buffers [expr {max($macro_halo, $row_gap / 2 + 0.01)}]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+buffer_halos $buffers $macro_halo
 
 # PINS
 source [file join [file dirname [info script]] pins_top.tcl]

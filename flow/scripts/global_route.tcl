@@ -78,6 +78,131 @@ if {$level eq "top"} {
   detailed_placement -max_displacement {60 30}
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired2.rpt
 }
+
+# TRUNK CROSSINGS
+# The trunks of slices 0 and 3 cross the near slice with no repeater, 111 um
+# on M6. In route-14 the router sent slice 3's down to the row of gcells
+# below the slices and back, 159 um in all, and its extraction read 40.3 fF
+# and 2.49 kohm against 24.8 fF straight in route-13, which left the slice's
+# pin 40 ps late. Each trunk net that spans a slice therefore gets a straight
+# guide on M6, in the gcell row near its pins with the fewest M6 guides of
+# other nets and no M6 strap, and the detailed route follows it.
+if {$level eq "top"} {
+  set m6 [$tech findLayer M6]
+  set slice_spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cge_slice"} {
+      lappend slice_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set crossings {}
+  foreach net [$block getNets] {
+    if {![string match clock_trunk_* [$net getName]]} continue
+    set ends [lmap guide [$net getGuides] {
+      if {![$guide isConnectedToTerm]} continue
+      set box [$guide getBox]
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set ends [lsort -unique -integer -index 0 $ends]
+    if {[llength $ends] != 2} continue
+    set west [lindex $ends 0]
+    set east [lindex $ends 1]
+    foreach span $slice_spans {
+      if {[lindex $west 2] < [lindex $span 0] && [lindex $east 0] > [lindex $span 1]} {
+        lappend crossings [list $net $west $east]
+        break
+      }
+    }
+  }
+
+  # M6 straps, and the other nets' M6 guides, near each crossing
+  set straps {}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m6} {
+          lappend straps [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set rows_searched 12
+  foreach crossing $crossings {
+    lassign $crossing net west east
+    set gcell [expr {[lindex $west 3] - [lindex $west 1]}]
+    set x_low [lindex $west 0]
+    set x_high [lindex $east 2]
+    set centre_row [expr {([lindex $west 1] + [lindex $east 1]) / 2 / $gcell * $gcell}]
+    set band_low [expr {$centre_row - $rows_searched * $gcell}]
+    set band_high [expr {$centre_row + ($rows_searched + 1) * $gcell}]
+    set guides {}
+    foreach other [$block getNets] {
+      if {$other eq $net} continue
+      foreach guide [$other getGuides] {
+        if {[$guide getLayer] ne $m6} continue
+        set box [$guide getBox]
+        if {[$box yMax] <= $band_low || [$box yMin] >= $band_high} continue
+        if {[$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
+        lappend guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set best {}
+    for {set offset [expr {-$rows_searched}]} {$offset <= $rows_searched} {incr offset} {
+      set row_low [expr {$centre_row + $offset * $gcell}]
+      set row_high [expr {$row_low + $gcell}]
+      set strapped 0
+      foreach strap $straps {
+        if {[lindex $strap 1] > $row_low && [lindex $strap 0] < $row_high} {
+          set strapped 1
+          break
+        }
+      }
+      if {$strapped} continue
+      # Deepest overlap of the row's guides along the crossing
+      set events {}
+      foreach box $guides {
+        if {[lindex $box 3] <= $row_low || [lindex $box 1] >= $row_high} continue
+        lappend events [list [expr {max([lindex $box 0], $x_low)}] 1] [list [expr {min([lindex $box 2], $x_high)}] -1]
+      }
+      set depth 0
+      set deepest 0
+      foreach event [lsort -integer -index 0 [lsort -integer -index 1 $events]] {
+        incr depth [lindex $event 1]
+        set deepest [expr {max($deepest, $depth)}]
+      }
+      set key [list $deepest [expr {abs($offset)}] $row_low]
+      if {$best eq "" || [lindex $key 0] < [lindex $best 0] ||
+          ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+        set best $key
+      }
+    }
+    lassign $best deepest _ row_low
+    set row_high [expr {$row_low + $gcell}]
+
+    # Pin stacks, M5 to the row, and the M6 run
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set layer_names {M1 M2 M3 M4 M5 M6}
+    foreach end [list $west $east] {
+      lassign $end x1 y1 x2 y2
+      for {set index 0} {$index < 4} {incr index} {
+        set guide [odb::dbGuide_create $net [$tech findLayer [lindex $layer_names $index]] \
+          [$tech findLayer [lindex $layer_names [expr {$index + 1}]]] [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+        if {$index == 0} {
+          $guide setIsConnectedToTerm 1
+        }
+      }
+      set m5 [$tech findLayer M5]
+      odb::dbGuide_create $net $m5 $m5 [odb::new_Rect $x1 [expr {min($y1, $row_low)}] $x2 [expr {max($y2, $row_high)}]] 0
+      odb::dbGuide_create $net $m5 $m6 [odb::new_Rect $x1 $row_low $x2 $row_high] 0
+    }
+    odb::dbGuide_create $net $m6 $m6 [odb::new_Rect $x_low $row_low $x_high $row_high] 0
+    puts [format "trunk crossing %s: M6 guide at y %.2f to %.2f um, %.1f um long, %d other M6 guides at its deepest" \
+      [$net getName] [expr {double($row_low) / $dbu}] [expr {double($row_high) / $dbu}] \
+      [expr {double($x_high - $x_low) / $dbu}] $deepest]
+  }
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
