@@ -127,4 +127,45 @@ proc detailed_route {args} {
   }
 }
 
+# OLD WIRES BELOW M2
+# A held net named in a violation is routed again in a later round, and its
+# old wire is removed with the M1 of its V1 vias. Those M1 shapes are
+# written out as a1_patch.tcl writes the changed nets' ones, and
+# a1_splice.tcl adds them back as patches.
+rename read_def read_def_only
+proc read_def {args} {
+  read_def_only {*}$args
+  set block [ord::get_db_block]
+  set decoder [odb::dbWireDecoder]
+  set names [open $::env(ROUTE_NETS)]
+  set out [open $::env(BUILD_DIR)/route_$::env(ROUTE_ROUND).m1 w]
+  foreach name [split [string trim [read $names]] \n] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$op == $odb::dbWireDecoder_RECT} {
+        if {[[$decoder getLayer] getName] eq "M1"} {
+          set id [$decoder getJunctionId]
+          lassign [lmap offset {0 1 2 3} { $wire getData [expr {$id + $offset}] }] x1 y1 x2 y2
+          puts $out [list $name $x $y [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M1"} {
+            puts $out [list $name $x $y [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      }
+    }
+  }
+  close $names
+  close $out
+}
+
 source [file join [file dirname [info script]] .. flow scripts eco_route.tcl]

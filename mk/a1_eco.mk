@@ -88,22 +88,37 @@ check-a1-compare-negative:
 	@echo "a1_compare rejected the register fed from the wrong net, as it should"
 
 # ROUTE AND SPLICE
-# One round of flow/scripts/eco_route.tcl (through eco/a1_route.tcl), which
-# must end with no violation. Its wires are spliced into patched.odb once
-# every new V1 via is found inside its pin.
+# Rounds of flow/scripts/eco_route.tcl (through eco/a1_route.tcl), as the
+# rounds of mk/eco.mk. The nets named in a round's remaining violations,
+# held ones among them, are routed again in the next. The last round must
+# end with none.
+# Its wires are spliced into patched.odb once every new V1 via is found
+# inside its pin, with the M1 of the old vias of every rerouted net.
 A1_ROUTE_ITERATIONS ?= 64
+A1_ROUTE_ROUNDS     ?= 3
 
 # $(1) design, $(2) level, $(3) SDC
-a1_route = rm -f $(@D)/route_1.* && \
-  $(call run_stage,$(1),$(2),,$(3),eco/a1_route.tcl,ROUTE_DEF=$(@D)/patched.def ROUTE_ROUND=1 \
-    ROUTE_NETS=$(@D)/reroute.nets ROUTE_ITERATIONS=$(A1_ROUTE_ITERATIONS) \
-    DRC_BOXES=$(@D)/drc_boxes.txt,eco_route) && \
-  if [ -s $(@D)/route_1.next ]; then \
-    echo "a1_route: violations remain on $$(wc -l < $(@D)/route_1.next) nets"; exit 1; fi && \
-  cp $(@D)/route_1.routed $(@D)/rerouted.nets && cp $(@D)/route_1.wires $@
+define a1_route
+	rm -f $(@D)/route_*
+	cp $(@D)/reroute.nets $(@D)/route_1.nets
+	for round in $$(seq 1 $(A1_ROUTE_ROUNDS)); do \
+	  $(call run_stage,$(1),$(2),,$(3),eco/a1_route.tcl,ROUTE_DEF=$(@D)/patched.def ROUTE_ROUND=$$round \
+	    ROUTE_NETS=$(@D)/route_$$round.nets ROUTE_KEEP=$(@D)/route_$$((round - 1)).wires \
+	    ROUTE_ITERATIONS=$(A1_ROUTE_ITERATIONS) DRC_BOXES=$(@D)/drc_boxes.txt,eco_route_$$round) || exit 1; \
+	  if [ ! -s $(@D)/route_$$round.next ]; then \
+	    cp $(@D)/route_$$round.routed $(@D)/rerouted.nets && \
+	    cat $(@D)/m1_patches.txt $(@D)/route_*.m1 | awk '!seen[$$0]++' > $(@D)/rerouted.m1 && \
+	    cp $(@D)/route_$$round.wires $@; \
+	    exit; \
+	  fi; \
+	  echo "a1_route: round $$round leaves violations on $$(wc -l < $(@D)/route_$$round.next) nets"; \
+	  cp $(@D)/route_$$round.next $(@D)/route_$$((round + 1)).nets; \
+	done; \
+	echo "a1_route: violations remain after $(A1_ROUTE_ROUNDS) rounds"; exit 1
+endef
 
 a1_splice = $(call run_stage,$(1),$(2),$(<D)/patched.odb,$(3),eco/a1_splice.tcl,\
-  $(routed_env) ROUTE_WIRES=$< M1_PATCHES=$(<D)/m1_patches.txt,eco_splice) && \
+  $(routed_env) ROUTE_WIRES=$< M1_PATCHES=$(<D)/rerouted.m1,eco_splice) && \
   cp $(<D)/scan_chains.rpt $(@D)/scan_chains.rpt
 
 $(A1_SLICE_DIR)/eco/rerouted.wires: $(A1_SLICE_DIR)/eco/compare.done $(A1_ROUTE_SCRIPTS)
