@@ -48,19 +48,6 @@ close $out
 puts "a1_drc: [llength $tiles] squares of 20 um checked"
 
 # NEW MARKERS
-# Against the baseline, a marker counts by its type, layer and box
-proc markers {path} {
-  set found [dict create]
-  set report [open $path]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^violation type: (.*)$} $line -> type]} continue
-    if {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
-      dict incr found [list $type $layer $box]
-    }
-  }
-  close $report
-  return $found
-}
 if {[info exists ::env(DRC_BASELINE)]} {
   set before [markers $::env(DRC_BASELINE)]
   set after [markers $::env(STAGE_OUT).tmp]

@@ -73,3 +73,18 @@ proc rect_minus {rect others} {
   }
   return $pieces
 }
+
+# ROUTER MARKERS
+# A marker of a drt::check_drc report counts by its type, layer and box
+proc markers {path} {
+  set found [dict create]
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} continue
+    if {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+      dict incr found [list $type $layer $box]
+    }
+  }
+  close $report
+  return $found
+}

@@ -114,16 +114,119 @@ proc held_copies {} {
   return $blocks
 }
 
+# MARKERS OF THE SQUARES
+# The router's own check can end clean on wires that drt::check_drc still
+# marks in the squares of a1_drc.tcl. On the slice of the new A0, a VIA34
+# and a VIA23 of one net 39 nm apart on M3, whose enclosures leave an 8 nm
+# gap that the wire between them covers, gave Metal Spacing and EOL markers
+# in their 20 um square, and none in a 2 um box around them. The squares
+# are therefore checked in this session as after the splice. The nets of a
+# new marker on a routed net go to the next round, and its box is blocked
+# while that round routes, since a second round without the block built
+# the same pair of vias again.
+proc square_markers {markers_file} {
+  global block out_dir reroute round
+  set dbu [$block getDbUnitsPerMicron]
+  set baseline [markers $::env(DRC_BASELINE)]
+  set seen [dict create]
+  set found 0
+  set report [open $markers_file a]
+  set blocks [open $out_dir/route_$round.blocks w]
+  set part $out_dir/route_${round}_square.rpt
+
+  # Squares that the routed wires reach
+  set die [$block getDieArea]
+  set step [expr {round(20.0 * $dbu)}]
+  set margin [expr {round(1.0 * $dbu)}]
+  set reached [dict create]
+  dict for {name net} $reroute {
+    if {[$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign [expr {[lindex $shape 0] in {segment patch} ? [lrange $shape 2 5] : [lrange $shape 4 7]}] x1 y1 x2 y2
+      for {set i [expr {($x1 - $margin - [$die xMin]) / $step}]} {$i <= ($x2 + $margin - [$die xMin]) / $step} {incr i} {
+        for {set j [expr {($y1 - $margin - [$die yMin]) / $step}]} {$j <= ($y2 + $margin - [$die yMin]) / $step} {incr j} {
+          dict set reached [list $i $j] 1
+        }
+      }
+    }
+  }
+
+  set index 0
+  foreach tile [change_squares $::env(DRC_BOXES)] {
+    lassign $tile x1 y1
+    if {![dict exists $reached [list [expr {($x1 - [$die xMin]) / $step}] [expr {($y1 - [$die yMin]) / $step}]]]} continue
+    drt::check_drc -box $tile -output_file $part -marker_name A1_ROUTE_$index
+    incr index
+    set channel [open $part]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^violation type: (.*)$} $line -> type]} {
+        set record $line\n
+        set sources ""
+      } elseif {[regexp {^\s*srcs:} $line]} {
+        set sources $line
+        append record $line\n
+      } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+        append record $line\n
+        set key [list $type $layer $box]
+        dict incr seen $key
+        set before [expr {[dict exists $baseline $key] ? [dict get $baseline $key] : 0}]
+        set routed 0
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if {[regexp {^net:(.*)$} $source -> name] && [dict exists $reroute $name]} {
+            set routed 1
+          }
+        }
+        if {$routed && [dict get $seen $key] > $before} {
+          puts -nonewline $report $record
+          regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box -> x1 y1 x2 y2
+          puts $blocks [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+          incr found
+        }
+      }
+    }
+    close $channel
+  }
+  file delete $part
+  close $blocks
+  close $report
+  return $found
+}
+
+proc marker_blocks {} {
+  global block out_dir round
+  set tech [ord::get_db_tech]
+  set blocks {}
+  for {set earlier 1} {$earlier < $round} {incr earlier} {
+    if {![file exists $out_dir/route_$earlier.blocks]} continue
+    set channel [open $out_dir/route_$earlier.blocks]
+    while {[gets $channel line] >= 0} {
+      lassign $line layer x1 y1 x2 y2
+      if {$x1 < $x2 && $y1 < $y2} {
+        lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+      }
+    }
+    close $channel
+  }
+  return $blocks
+}
+
 rename detailed_route detailed_route_anywhere
 proc detailed_route {args} {
   global summary
   set pin_blocks [pin_end_blocks]
   set copies [held_copies]
-  puts $summary "obstructions: [llength $pin_blocks] on M1 around the pins, [llength $copies] copies of held shapes"
+  set marker_blocks [marker_blocks]
+  puts $summary "obstructions: [llength $pin_blocks] on M1 around the pins, [llength $copies] copies of held shapes,\
+    [llength $marker_blocks] on markers of earlier rounds"
   flush $summary
   detailed_route_anywhere -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 {*}$args
-  foreach obstruction [concat $pin_blocks $copies] {
+  foreach obstruction [concat $pin_blocks $copies $marker_blocks] {
     odb::dbObstruction_destroy $obstruction
+  }
+  if {[info exists ::env(DRC_BASELINE)]} {
+    set found [square_markers [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]]
+    puts $summary "markers of the squares: $found new on routed nets"
+    flush $summary
   }
 }
 

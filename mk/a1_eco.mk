@@ -89,9 +89,9 @@ check-a1-compare-negative:
 
 # ROUTE AND SPLICE
 # Rounds of flow/scripts/eco_route.tcl (through eco/a1_route.tcl), as the
-# rounds of mk/eco.mk. The nets named in a round's remaining violations,
-# held ones among them, are routed again in the next. The last round must
-# end with none.
+# rounds of mk/eco.mk. A round's remaining violations, and the new markers
+# that the check of the squares finds on its routed nets, name the nets of
+# the next round, held ones among them. The last round must end with none.
 # Its wires are spliced into patched.odb once every new V1 via is found
 # inside its pin, with the M1 of the old vias of every rerouted net.
 A1_ROUTE_ITERATIONS ?= 64
@@ -104,7 +104,8 @@ define a1_route
 	for round in $$(seq 1 $(A1_ROUTE_ROUNDS)); do \
 	  $(call run_stage,$(1),$(2),,$(3),eco/a1_route.tcl,ROUTE_DEF=$(@D)/patched.def ROUTE_ROUND=$$round \
 	    ROUTE_NETS=$(@D)/route_$$round.nets ROUTE_KEEP=$(@D)/route_$$((round - 1)).wires \
-	    ROUTE_ITERATIONS=$(A1_ROUTE_ITERATIONS) DRC_BOXES=$(@D)/drc_boxes.txt,eco_route_$$round) || exit 1; \
+	    ROUTE_ITERATIONS=$(A1_ROUTE_ITERATIONS) DRC_BOXES=$(@D)/drc_boxes.txt \
+	    DRC_BASELINE=$(@D)/drc_before.rpt,eco_route_$$round) || exit 1; \
 	  if [ ! -s $(@D)/route_$$round.next ]; then \
 	    cp $(@D)/route_$$round.routed $(@D)/rerouted.nets && \
 	    cat $(@D)/m1_patches.txt $(@D)/route_*.m1 | awk '!seen[$$0]++' > $(@D)/rerouted.m1 && \
@@ -121,11 +122,11 @@ a1_splice = $(call run_stage,$(1),$(2),$(<D)/patched.odb,$(3),eco/a1_splice.tcl,
   $(routed_env) ROUTE_WIRES=$< M1_PATCHES=$(<D)/rerouted.m1,eco_splice) && \
   cp $(<D)/scan_chains.rpt $(@D)/scan_chains.rpt
 
-$(A1_SLICE_DIR)/eco/rerouted.wires: $(A1_SLICE_DIR)/eco/compare.done $(A1_ROUTE_SCRIPTS)
+$(A1_SLICE_DIR)/eco/rerouted.wires: $(A1_SLICE_DIR)/eco/compare.done $(A1_SLICE_DIR)/eco/drc_before.rpt $(A1_ROUTE_SCRIPTS)
 	$(call a1_route,cge_slice,slice,$(SLICE_SDC))
 
 $(A1_TOP_DIR)/eco/rerouted.wires: private SLICE_DIR = $(A1_SLICE_DIR)
-$(A1_TOP_DIR)/eco/rerouted.wires: $(A1_TOP_DIR)/eco/compare.done $(A1_ROUTE_SCRIPTS)
+$(A1_TOP_DIR)/eco/rerouted.wires: $(A1_TOP_DIR)/eco/compare.done $(A1_TOP_DIR)/eco/drc_before.rpt $(A1_ROUTE_SCRIPTS)
 	$(call a1_route,cge_top,top,$(TOP_SDC))
 
 a1_vias = $(call run_stage,$(1),$(2),$(<D)/patched.odb,$(3),eco/a1_vias.tcl,ROUTE_WIRES=$<,a1_vias)
