@@ -123,11 +123,15 @@ proc held_copies {} {
 # are therefore checked in this session as after the splice. The nets of a
 # new marker on a routed net go to the next round, and its box is blocked
 # while that round routes, since a second round without the block built
-# the same pair of vias again.
+# the same pair of vias again. A marker of the router's own report is left
+# out, since its nets go to the next round anyway: on the new A0 top its
+# Shorts on M2, blocked, held the next round at 2 violations, where it had
+# routed clean without them.
 proc square_markers {markers_file} {
   global block out_dir reroute round
   set dbu [$block getDbUnitsPerMicron]
   set baseline [markers $::env(DRC_BASELINE)]
+  set reported [markers $markers_file]
   set seen [dict create]
   set found 0
   set report [open $markers_file a]
@@ -170,6 +174,9 @@ proc square_markers {markers_file} {
         set key [list $type $layer $box]
         dict incr seen $key
         set before [expr {[dict exists $baseline $key] ? [dict get $baseline $key] : 0}]
+        if {[dict exists $reported $key]} {
+          incr before [dict get $reported $key]
+        }
         set routed 0
         foreach source [regexp -all -inline {\S+} $sources] {
           if {[regexp {^net:(.*)$} $source -> name] && [dict exists $reroute $name]} {
