@@ -703,13 +703,20 @@ if {$level eq "top"} {
   # half a delay buffer (about 27 ps at SS) early gets one more at its pin;
   # if any slice is that late, the register tree's root gets a buffer, which
   # moves every top register, the facing ones with them.
+  #
+  # Extracted after the route, the facing registers come about 40 ps earlier
+  # than in this estimate and the slice pins only 15 to 25 ps, so each
+  # slice's port registers ended 18 to 37 ps later against its facing
+  # registers than here, 28 ps on average over route-14's slices 0 to 2 and
+  # the four of cts-07's first trial. Each slice is aimed that much early.
+  set trunk_lead 28.0
   for {set round 0} {$round < 16} {incr round} {
     set times [slice_arrivals]
     set target [facing_mean]
     set early {}
     set late {}
     dict for {slice time} $times {
-      set lag [expr {$target - ($time + $insertion)}]
+      set lag [expr {$target - ($time + $insertion) - $trunk_lead}]
       if {$lag > 13.0} {
         lappend early $slice
       } elseif {$lag < -13.0} {

@@ -33,6 +33,28 @@ foreach net [$block getNets] {
   }
 }
 
+# STRIPS BY THE SLICES
+# The router's first pass is two-dimensional and adds up the horizontal
+# layers, so the gcells above and below a slice, where M2 and M4 are free,
+# looked far emptier than those over it, where M6 alone is. In route-14 it
+# sent slice 3's trunk down there and back, 159 um for 111, and the repairs
+# below timed that route. The strips carry no route.
+if {$level eq "top"} {
+  set die [$block getDieArea]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cge_slice"} continue
+    set box [$inst getBBox]
+    set x1 [expr {double([$box xMin]) / $dbu}]
+    set x2 [expr {double([$box xMax]) / $dbu}]
+    foreach strip [list [list [$die yMin] [$box yMin]] [list [$box yMax] [$die yMax]]] {
+      set region [list $x1 [expr {double([lindex $strip 0]) / $dbu}] $x2 [expr {double([lindex $strip 1]) / $dbu}]]
+      foreach layer {M2 M3 M4 M5 M6 M7} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+      }
+    }
+  }
+}
+
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
@@ -178,6 +200,13 @@ if {$level eq "top"} {
     }
     lassign $best deepest _ row_low
     set row_high [expr {$row_low + $gcell}]
+    set old_length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$guide getLayer] in [list $m6 [$tech findLayer M5] [$tech findLayer M7]]} {
+        set old_length [expr {$old_length + max([$box dx], [$box dy]) - $gcell}]
+      }
+    }
 
     # Pin stacks, M5 to the row, and the M6 run
     foreach guide [$net getGuides] {
@@ -198,9 +227,9 @@ if {$level eq "top"} {
       odb::dbGuide_create $net $m5 $m6 [odb::new_Rect $x1 $row_low $x2 $row_high] 0
     }
     odb::dbGuide_create $net $m6 $m6 [odb::new_Rect $x_low $row_low $x_high $row_high] 0
-    puts [format "trunk crossing %s: M6 guide at y %.2f to %.2f um, %.1f um long, %d other M6 guides at its deepest" \
+    puts [format "trunk crossing %s: M6 guide at y %.2f to %.2f um, %.1f um long, %d other M6 guides at its deepest; the router's route ran %.1f um on M5 to M7" \
       [$net getName] [expr {double($row_low) / $dbu}] [expr {double($row_high) / $dbu}] \
-      [expr {double($x_high - $x_low) / $dbu}] $deepest]
+      [expr {double($x_high - $x_low) / $dbu}] $deepest [expr {double($old_length) / $dbu}]]
   }
 }
 check_placement -verbose
