@@ -555,6 +555,26 @@ Runs
      - 0
      - 0 after 8 rounds
      - 462.0 x 92.6 um
+   * - ``cts-07``
+     - 293889c's top from the floorplan, ``route-14``'s slice (first trial)
+     - top
+     - sign-off's slack, ir, electrical on the final database
+     - -19.4 ps
+     - -26.1 ps
+     - +1.7 ps
+     - 0
+     - 0 after 9 rounds
+     - 462.0 x 92.6 um
+   * - ``cts-07``
+     - 26a1c8c's top from the tree stage (second trial)
+     - top
+     - sign-off's slack, ir, electrical on the final database
+     - +12.8 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0 after 7 rounds
+     - 462.0 x 92.6 um
 
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little
