@@ -164,5 +164,17 @@ offset stage took back for hold at their registers (9.2, 8.4 and 8.3 ps
 against its 10 ps margin), read by the scratch script of ``cts-06`` on the
 final database with its extraction.
 
+A take-back of one swap at a time was tried on the second trial's routed
+database (the offset stage's apply step alone, by hand): a root that fails
+its hold margin kept the one swap of its set, tried alone, that came
+nearest the set's arrival with hold in margin. Three roots kept one swap
+(``clock_facing_0_13``, ``clock_facing_0_16``, ``clock_facing_1_6``), but
+neither of ``clock_facing_1_7``'s two swaps alone left its registers 10 ps
+of hold, so slice 1's latest register stayed at 406.7 ps. Not taken. The
+slice pins' swaps are chosen against the facing roots as the find step
+leaves them, before any root is taken back: without slice 1's three swaps
+its port registers would start 2.2 ps later and the skew would read 29.8
+ps, by arithmetic on the figures above (not run).
+
 Not checked on the trials: sign-off's other checks (they run in the
 release run), the A1 levels (``runs/a1-05.rst``).
