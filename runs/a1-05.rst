@@ -76,6 +76,21 @@ runs:
 - ``make check-eco-wires-cases check-a1-compare-negative check-a1-nets
   check-a1-nets-negative``: pass.
 
+On the second trial of ``cts-07`` (26a1c8c's A0, which ``route-15``
+repeats), ``make a1`` at 26a1c8c, 4 threads:
+
+- The slice built as above: round 1 left one net with a new marker, round
+  2 ended clean, 94 V1 vias inside their pins, ``drc_after`` 14 markers
+  before, 14 after, none new.
+- The top's round 1 (55 nets) ended with one router violation, an
+  end-of-line keep-out on M2 at (256.099, 60.804) um between ``_06353_``
+  and copies of held shapes, and one new square marker, an M1 short of
+  ``a1_refused`` at (255.347, 34.936) um. Round 2 routed those 2 nets and
+  stayed at 1 violation through its 64 iterations; we stopped it there.
+  The copies that block ``_06353_`` belong to a held net,
+  ``_05812_``, whose M2 touches the marker's corner in A0, but a violation
+  against a copy names no net, so no round would route that net again.
+
 Not run: the slice at 139ba99 (the change only concerns markers that the
 router reports, and the slice's router reported none in either round),
 ``ci-a1``, and sign-off of the A1 levels.
