@@ -217,6 +217,62 @@ proc marker_blocks {} {
   return $blocks
 }
 
+# OWNERS OF BLOCKING SHAPES
+# A violation against a copy of a held shape names only an obstruction, so
+# no held net would be routed again and the next round would meet the same
+# shape. On the top of cts-07's second trial, round 2 ended all its 64
+# iterations on one end-of-line marker of _06353_ against such copies. The
+# held nets with a shape on the marker's layer within 0.1 um of it are
+# added to the report as its sources, and so go to the next round.
+proc obstruction_owners {markers_file} {
+  global block
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.1 * $dbu)}]
+  set wanted {}
+  set channel [open $markers_file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      set sources $line
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      if {[string match *obstruction:* $sources]} {
+        lappend wanted [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+      }
+    }
+  }
+  close $channel
+  if {[llength $wanted] == 0} {
+    return 0
+  }
+  set owners [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        foreach marker $wanted {
+          lassign $marker marker_layer x1 y1 x2 y2
+          if {$layer eq $marker_layer && [$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach &&
+              [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
+            dict set owners [$net getName] $marker
+          }
+        }
+      }
+    }
+  }
+  set report [open $markers_file a]
+  dict for {name marker} $owners {
+    lassign $marker layer x1 y1 x2 y2
+    puts $report "violation type: held shape at a marker"
+    puts $report "\tsrcs: net:$name"
+    puts $report [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" \
+      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] $layer]
+  }
+  close $report
+  return [dict size $owners]
+}
+
 rename detailed_route detailed_route_anywhere
 proc detailed_route {args} {
   global summary
@@ -230,6 +286,9 @@ proc detailed_route {args} {
   foreach obstruction [concat $pin_blocks $copies $marker_blocks] {
     odb::dbObstruction_destroy $obstruction
   }
+  set markers_file [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+  puts $summary "held nets at markers against obstructions: [obstruction_owners $markers_file]"
+  flush $summary
   if {[info exists ::env(DRC_BASELINE)]} {
     set found [square_markers [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]]
     puts $summary "markers of the squares: $found new on routed nets"

@@ -91,6 +91,25 @@ repeats), ``make a1`` at 26a1c8c, 4 threads:
   ``_05812_``, whose M2 touches the marker's corner in A0, but a violation
   against a copy names no net, so no round would route that net again.
 
+Second fix, on trial
+--------------------
+
+``eco/a1_route.tcl`` now adds, after each round's route, the held nets
+with a shape on a marker's layer within 0.1 um of a marker against
+obstructions to that round's report as the marker's sources, so that the
+next round routes them again. ``make a1`` with it on the same databases, 4
+threads: the slice built again (round 1 left one net, round 2 clean, no new
+marker). The top's round 1 named ``_05812_``, ``net10605`` and ``net6492``
+at ``_06353_``'s marker, and round 2 routed those 5 nets with no router
+violation after 3 iterations. The square check of rounds 2 and 3 still
+found one new marker, an M1 short of ``a1_refused`` alone at (255.347,
+34.936) to (255.349, 34.958) um, 2 nm wide, at the edge of a spare
+NAND2's B pin. The router's own check passed it, and its box, blocked on
+M1, did not move it, so make stopped after 3 rounds (``a1_route:
+violations remain after 3 rounds``). What that M1 shape touches was not
+found. An earlier run on ``route-14``'s top met the same kind of marker at
+x 255.347 um on ``spare_g55_tie_lo``.
+
 Not run: the slice at 139ba99 (the change only concerns markers that the
 router reports, and the slice's router reported none in either round),
 ``ci-a1``, and sign-off of the A1 levels.
