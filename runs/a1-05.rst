@@ -106,8 +106,12 @@ found one new marker, an M1 short of ``a1_refused`` alone at (255.347,
 34.936) to (255.349, 34.958) um, 2 nm wide, at the edge of a spare
 NAND2's B pin. The router's own check passed it, and its box, blocked on
 M1, did not move it, so make stopped after 3 rounds (``a1_route:
-violations remain after 3 rounds``). What that M1 shape touches was not
-found. An earlier run on ``route-14``'s top met the same kind of marker at
+violations remain after 3 rounds``). The box runs from 1 nm inside to 1 nm
+outside the east edge of the NAND2's Y pin, whose M1 strip spans x 255.330
+to 255.348 um in ``patched.odb`` (``spare_g52_nand2x1``, MX, its cell edge
+at 255.366 um); the nearest other M1 is 36 nm away. What the check reads
+as the other side of the short was not found, and the failing round's wire
+of that net is not written out. An earlier run on ``route-14``'s top met the same kind of marker at
 x 255.347 um on ``spare_g55_tie_lo``.
 
 Not run: the slice at 139ba99 (the change only concerns markers that the
