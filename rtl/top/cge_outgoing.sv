@@ -56,12 +56,14 @@ module cge_outgoing (
     always_ff @(posedge credit_clk)
         credit_q <= qm_credit_data;
 
-    // Low during init, and for one cycle when a response has waited two cycles
+    // Low during init, and for one cycle when a response has waited two
+    // cycles. The slot after a low cycle is idle, so a response still
+    // overdue in the low cycle leaves in that slot and needs no second drop.
     always_ff @(posedge clk) begin
         if (!reset_n)
             ready_q <= 1'b0;
         else
-            ready_q <= !init_busy_next && !response_overdue;
+            ready_q <= !init_busy_next && !(response_overdue && ready_q);
     end
 
     assign qm_credit_ready = ready_q;

@@ -81,11 +81,42 @@ module cge_scale #(
             clamp_pass_q <= target_pass_q;
     end
 
-    // GAIN
-    logic [9:0] gain_negative_q;
+    // WORD SCALE
+    // Every pass of a word is computed with one SCALE value. The copy is
+    // loaded in each cycle that no later pass of a word follows, so a word
+    // accepted in cycle A takes SCALE as it stood in cycle A-1, with its
+    // negated gain, for all of its passes. The stages behind the multiply
+    // carry the base and band of the pass they hold, since with four passes
+    // the next word's first pass can meet the last passes of a word.
+    logic       word_hold;
+    logic [7:0] word_gain_q;
+    logic [9:0] word_gain_negative_q;
+    logic [7:0] word_base_q;
+    logic [7:0] word_band_q;
+    logic [7:0] target_base_q;
+    logic [7:0] target_band_q;
+    logic [7:0] clamp_band_q;
 
-    always_ff @(posedge clk)
-        gain_negative_q <= -{2'd0, scale_gain};
+    if (PASSES > 1) begin : g_hold
+        assign word_hold = |multiply_active[PASSES-2:0];
+    end else begin : g_no_hold
+        assign word_hold = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!word_hold) begin
+            word_gain_q          <= scale_gain;
+            word_gain_negative_q <= -{2'd0, scale_gain};
+            word_base_q          <= scale_base;
+            word_band_q          <= scale_band;
+        end
+        if (multiply_valid) begin
+            target_base_q <= word_base_q;
+            target_band_q <= word_band_q;
+        end
+        if (target_valid_q)
+            clamp_band_q <= target_band_q;
+    end
 
     // SCALE TABLE
     // Buffer k holds lanes 8k to 8k+7 and is read only in the pass that uses
@@ -202,10 +233,10 @@ module cge_scale #(
             .scan_en      (scan_en),
             .enable       (multiply_valid || target_valid_q),
             .gradient     (lane_gradient[i]),
-            .gain         (scale_gain),
-            .gain_negative(gain_negative_q),
-            .base         (scale_base),
-            .band         (scale_band),
+            .gain         (word_gain_q),
+            .gain_negative(word_gain_negative_q),
+            .base         (target_base_q),
+            .band         (clamp_band_q),
             .previous     (lane_previous[i]),
             .scale        (lane_scale[i])
         );
