@@ -54,7 +54,7 @@ First review
      - Merged sends moved the cyclic pointer. With credits to device 40 every
        other cycle and words 40 and 50 re-pended, word 10 is never sent.
      - Only idle-slot sends move the pointer, so every pending word leaves
-       within 64 idle slots.
+       within 64 idle slots that carry no response.
      - ``pointer`` (that sequence)
    * - R5
      - medium

@@ -290,7 +290,7 @@ the rule of the buffered fat tree switch's cyclic service, where service
 resumes from the first request that was blocked in the previous slot (The
 Buffered Fat Tree Switch for ATM Networks, chapter 3, section 3.3). Merged
 sends clear the pending bit but never move the pointer, so every pending word
-leaves within 64 idle slots.
+leaves within 64 idle slots that carry no response.
 
 A read and a gradient write of the same word in the same cycle are bypassed:
 the written bytes are taken from the registered write data, because the macro
