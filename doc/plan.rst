@@ -285,8 +285,9 @@ d's word if it is pending or written in the cycle of the credit's read. It leave
 when the word is not pending, as a kind 0 beat (credit only). A cycle in which
 no credit was accepted is an idle slot. In an idle slot a held configuration
 response goes first. Otherwise the next pending word in cyclic order is sent
-alone (kind 1), starting after the last word that an idle slot sent. This is
-the rule of the buffered fat tree switch's cyclic service, where service
+alone (kind 1), starting after the last word that an idle slot sent. An idle
+slot sends only words pending at the start of its cycle. After a core reset
+the search starts at word 0. This is the rule of the buffered fat tree switch's cyclic service, where service
 resumes from the first request that was blocked in the previous slot (The
 Buffered Fat Tree Switch for ATM Networks, chapter 3, section 3.3). Merged
 sends clear the pending bit but never move the pointer, so every pending word
