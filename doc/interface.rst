@@ -45,8 +45,8 @@ Top ports
    * - ``fab_hdr_data[191:0]``
      - in
      - south
-     - lane k in bits 48k+47:48k: reserved 47:43, source device 42:37, port
-       group 36:32, stamp 31:0
+     - lane k in bits 48k+47:48k: reserved 47:43, ignored, source device
+       42:37, port group 36:32, stamp 31:0
    * - ``fab_stamp[31:0]``
      - out
      - south

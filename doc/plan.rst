@@ -49,8 +49,8 @@ register with a reset takes it.
 Data flow
 ---------
 
-A header tap is a 48-bit lane (reserved 47:43, source device 42:37, port group
-36:32, stamp 31:0). Four lanes can arrive in one cycle. The top registers them,
+A header tap is a 48-bit lane (reserved 47:43, ignored, source device 42:37,
+port group 36:32, stamp 31:0). Four lanes can arrive in one cycle. The top registers them,
 steers each lane by port group bits 4:3 to its slice, and passes the lane on
 with the local time of the tap cycle. The slice computes the transit delay,
 updates a 64-bit record for the (source, group) pair in one of four record
