@@ -223,10 +223,11 @@ write to it or to a read-only register changes nothing, and a request to target
 A request is ready to answer 8 cycles after it was at the pins (cycle I+8) and
 leaves in the first idle slot from then on, so its beat is on ``fab_cout`` in
 cycle I+10 at the earliest. Up to four requests can be outstanding. A request
-counts from the cycle after it is at the pins until its idle slot.
-A request that arrives while four are outstanding is dropped and counted in
-``CONFIG_DROPS``. A beat with bit 320 high is never executed. It is dropped and
-counted in ``RESPONSE_DROPS``.
+counts from the cycle after it is at the pins until the cycle before its idle
+slot. A request that arrives while four are outstanding is dropped and counted
+in ``CONFIG_DROPS``. A beat with bit 320 high is never executed. It is dropped
+and counted in ``RESPONSE_DROPS``. During init it is counted in
+``BEAT_DROPS`` only.
 
 Top registers
 -------------
@@ -294,7 +295,7 @@ Top registers
      - RO
      - 15:0
      - 0
-     - response beats received and dropped, saturating
+     - response beats dropped outside init, saturating
    * - 0x08
      - ``CONFIG_DROPS``
      - RO

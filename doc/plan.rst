@@ -364,7 +364,8 @@ A configuration request is a kind 3 beat with bit 320 low. It reaches a top
 register, or a slice's registers over the ``cfg_`` bus, and is answered with a
 kind 3 beat with bit 320 high to the requester's device, carrying this chip's
 own device ID from ``OWN_DEVICE``. An engine never executes a beat with bit 320
-high. It drops it and counts it in ``RESPONSE_DROPS``. Field layouts and the
+high. It drops it and counts it in ``RESPONSE_DROPS``, or in ``BEAT_DROPS``
+during init. Field layouts and the
 register map are in ``interface.rst``.
 
 Init
