@@ -272,11 +272,13 @@ Top registers
      - read and clear
      - 3:0, 8
      - 0
-     - sticky: 0 tap dropped, 1 beat counted in ``BEAT_DROPS``, 2 response
-       beat dropped, 3 request dropped, 8 beat of kind 0 to 2 received
+     - sticky: 0 tap counted in ``TAP_DROPS``, 1 beat counted in
+       ``BEAT_DROPS``, 2 response beat counted in ``RESPONSE_DROPS``, 3
+       request counted in ``CONFIG_DROPS``, 8 beat of kind 0 to 2 received
        with ``OWN_DEVICE`` in its device field (A1 only, A0 reads 0). The
        other bits are reserved and read 0. A read returns the bits and clears
-       them. A bit that sets in the cycle of the clear stays set.
+       them. A bit that sets in the cycle of the clear stays set. A write
+       changes nothing.
    * - 0x05
      - ``TAP_DROPS``
      - RO
