@@ -411,12 +411,15 @@ Requests that meet
        they were far apart
    * - word beats closer than four cycles
      - the later beat is dropped and counted. Kind 3 beats do not count
-   * - configuration write against traffic
+   * - configuration write at the pins in cycle I against traffic
      - slice registers and ``EPOCH_SHIFT`` apply to taps at least 32 cycles
        after the request at the pins. Taps in between may see either value.
-       ``SCALE`` applies to word beats at least 16 cycles after the request,
-       ``OWN_DEVICE`` to responses that become ready from cycle I+3 of the
-       write request on
+       Samples tapped before the request and still in the top or a slice may
+       see the old or the new value of each field. ``SCALE`` applies to word
+       beats at least 16 cycles after the request. Word beats at the pins
+       before the request use the old ``SCALE``, and beats in between the old
+       or the new one, the same for every lane of the word. ``OWN_DEVICE``
+       applies to responses whose idle slot is in cycle I+3 or later
    * - response waiting for a slot
      - a credit always takes the slot. When a ready response has waited two
        cycles, ``qm_credit_ready`` is low for one cycle, so the response leaves
