@@ -420,6 +420,13 @@ Requests that meet
        before the request use the old ``SCALE``, and beats in between the old
        or the new one, the same for every lane of the word. ``OWN_DEVICE``
        applies to responses whose idle slot is in cycle I+3 or later
+   * - counter or ``STATUS`` read at the pins in cycle I
+     - the top's counters and ``STATUS`` count taps and beats at the pins up
+       to cycle I. An event in cycle I+1 sets its ``STATUS`` bit in the cycle
+       of the clear and stays set for the next read. A slice's
+       ``RANGE_DROPS`` and ``QUEUE_DROPS`` count taps up to cycle I-2, and
+       ``STALE_COUNT`` counts samples tapped up to cycle I-11, earlier by any
+       cycles they waited in a bank queue
    * - response waiting for a slot
      - a credit always takes the slot. When a ready response has waited two
        cycles, ``qm_credit_ready`` is low for one cycle, so the response leaves
@@ -501,7 +508,7 @@ once after that write.
      - Outcome for bit 8
    * - own-ID beat at the pins in cycle B, ``STATUS`` read at the pins in
        cycle I
-     - the read returns 1 for B < I. For B = I+1 the beat sets the bit
+     - the read returns 1 for B ≤ I. For B = I+1 the beat sets the bit
        in the cycle of the clear, the read returns the value before it, and
        the bit stays set for the next read. For B > I+1 the bit sets after
        the clear
