@@ -95,8 +95,9 @@ First review
      - medium
      - With the queue manager saturating the outgoing stream and reads every
        four cycles, responses are lost.
-     - ``qm_credit_ready`` drops for one cycle when a response has waited two
-       cycles, and four requests can be outstanding.
+     - While ``qm_credit_ready`` is high, a response that has waited two
+       cycles takes it low for one cycle, and four requests can be
+       outstanding.
      - ``config_credit`` (reads every four cycles against a credit in every
        cycle)
    * - R10

@@ -428,9 +428,12 @@ Requests that meet
        ``STALE_COUNT`` counts samples tapped up to cycle I-11, earlier by any
        cycles they waited in a bank queue
    * - response waiting for a slot
-     - a credit always takes the slot. When a ready response has waited two
-       cycles, ``qm_credit_ready`` is low for one cycle, so the response leaves
-       within six cycles of being ready
+     - a credit always takes the slot. A response waits in every slot from
+       its ready cycle in which it does not leave, idle slots taken by an
+       earlier response included. When a response waits for the second time
+       or more in a cycle in which ``qm_credit_ready`` is high,
+       ``qm_credit_ready`` is low in the next cycle, so the slot after that is
+       idle. Every response leaves within six cycles of being ready
    * - more than four lanes or queue full
      - a queue takes as many lanes as it had free entries at the start of the
        cycle, in lane order. The rest are dropped and counted

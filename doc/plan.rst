@@ -298,9 +298,10 @@ the written bytes are taken from the registered write data, because the macro
 does not define read data on such a collision. The pending bit stays set, so
 the word is sent again later with the same content.
 
-``qm_credit_ready`` comes from a register. It is low during reset and init. It
-drops for one cycle when a configuration response has waited two cycles, so
-that a saturating queue manager can't starve responses. Four responses can be
+``qm_credit_ready`` comes from a register. It is low during reset and init.
+While it is high, a configuration response that has waited two cycles takes
+it low for one cycle, so that a saturating queue manager can't starve
+responses. The slot after the low cycle is idle. Four responses can be
 held, because four requests can be outstanding and each is ready a fixed eight
 cycles after its request.
 
