@@ -447,11 +447,14 @@ Requests that meet
        after the top has left reset, and its word leaves as a kind 1 beat
        during init
    * - first cycles after ``core_rst_n`` rises
-     - init runs. Taps are dropped (and counted from the third cycle on, when
-       the synchronized reset has been released), incoming beats other than
-       kind 0 are dropped and counted, and ``qm_credit_ready`` rises at the end
-       of init. A tap in the first cycle in which ``qm_credit_ready`` is high
-       is accepted if ``fab_stamp_valid`` is high
+     - cycle 1 is the first cycle whose closing edge samples ``core_rst_n``
+       high. The synchronized reset is released in cycle 3, init runs in
+       cycles 3 to 138, and ``qm_credit_ready`` is first high in cycle 139
+       (with ``scan_mode`` high, init starts in cycle 1 and
+       ``qm_credit_ready`` is first high in cycle 137). During init taps and
+       incoming beats other than kind 0 are dropped and counted. A tap in the
+       first cycle in which ``qm_credit_ready`` is high is accepted if
+       ``fab_stamp_valid`` is high
    * - ``tod_rst_n`` asserted in mid-traffic, and its release
      - nothing changes at the core ports. Local time stays valid and keeps
        advancing, and the handshake resumes once the ToD reset synchronizer
@@ -518,7 +521,6 @@ once after that write.
    * - ``OWN_DEVICE`` write at the pins in cycle I
      - beats from cycle I+2 on are compared with the new value, a beat in
        cycle I+1 with the old one
-   * - beat in the first two cycles after ``core_rst_n`` rises
-       (``scan_mode`` low)
+   * - beat in cycle 1 or 2 after ``core_rst_n`` rises (``scan_mode`` low)
      - not seen, because the synchronized reset still holds the incoming
-       register. From the third cycle on a beat from device 0 sets the bit
+       register. From cycle 3 on a beat from device 0 sets the bit
