@@ -451,8 +451,9 @@ Requests that meet
        high. The synchronized reset is released in cycle 3, init runs in
        cycles 3 to 138, and ``qm_credit_ready`` is first high in cycle 139
        (with ``scan_mode`` high, init starts in cycle 1 and
-       ``qm_credit_ready`` is first high in cycle 137). During init taps and
-       incoming beats other than kind 0 are dropped and counted. A tap in the
+       ``qm_credit_ready`` is first high in cycle 137). Taps and incoming
+       beats other than kind 0 are dropped until init ends, and counted from
+       its first cycle on. A tap in the
        first cycle in which ``qm_credit_ready`` is high is accepted if
        ``fab_stamp_valid`` is high
    * - ``tod_rst_n`` asserted in mid-traffic, and its release
