@@ -164,8 +164,8 @@ Second review
        top can pass 2% with most of the chip's current missing.
      - The top's analysis draws each slice's full measured power at its M5
        supply pins, and the top keeps its 2% limit.
-     - not built yet: the first IR-drop run of the top, at the first full
-       pass
+     - the top's IR-drop analysis in ``route-15``, 1.70% (VDD) with the
+       slices' power in the map (``runs/route-15.rst``)
    * - S4
      - high
      - A credit read and a gradient write of one credit word in one cycle are
