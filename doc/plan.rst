@@ -281,8 +281,9 @@ sets the bit, a read for sending clears it, and a set in the same cycle as the
 clear wins.
 
 A credit from the queue manager for destination d (credit bits 63:58) carries
-d's word if it is pending or written in the cycle of the credit's read. It leaves as a kind 2 beat (credit and word) or,
-when the word is not pending, as a kind 0 beat (credit only). A cycle in which
+d's word if it is pending or written in the cycle of the credit's read. It
+leaves as a kind 2 beat (credit and word) or, when it carries no word, as a
+kind 0 beat (credit only). A cycle in which
 no credit was accepted is an idle slot. In an idle slot a held configuration
 response goes first. Otherwise the next pending word in cyclic order is sent
 alone (kind 1), starting after the last word that an idle slot sent. An idle
