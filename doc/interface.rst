@@ -453,9 +453,8 @@ Requests that meet
        (with ``scan_mode`` high, init starts in cycle 1 and
        ``qm_credit_ready`` is first high in cycle 137). Taps and incoming
        beats other than kind 0 are dropped until init ends, and counted from
-       its first cycle on. A tap in the
-       first cycle in which ``qm_credit_ready`` is high is accepted if
-       ``fab_stamp_valid`` is high
+       its first cycle on. A tap in the first cycle in which
+       ``qm_credit_ready`` is high is accepted if ``fab_stamp_valid`` is high
    * - ``tod_rst_n`` asserted in mid-traffic, and its release
      - nothing changes at the core ports. Local time stays valid and keeps
        advancing, and the handshake resumes once the ToD reset synchronizer
