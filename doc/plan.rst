@@ -50,14 +50,14 @@ Data flow
 ---------
 
 A header tap is a 48-bit lane (reserved 47:43, ignored, source device 42:37,
-port group 36:32, stamp 31:0). Four lanes can arrive in one cycle. The top registers them,
-steers each lane by port group bits 4:3 to its slice, and passes the lane on
-with the local time of the tap cycle. The slice computes the transit delay,
-updates a 64-bit record for the (source, group) pair in one of four record
-banks, and emits a gradient. The top writes the gradient into a credit buffer
-word addressed by the source device. Words are sent back to their source
-device on the outgoing stream, merged into the queue manager's credits or
-alone in idle slots. Incoming words from other chips update the scale table,
+port group 36:32, stamp 31:0). Four lanes can arrive in one cycle. The top
+registers them, steers each lane by port group bits 4:3 to its slice, and
+passes the lane on with the local time of the tap cycle. The slice computes the
+transit delay, updates a 64-bit record for the (source, group) pair in one of
+four record banks, and emits a gradient. The top writes the gradient into a
+credit buffer word addressed by the source device. Words are sent back to their
+source device on the outgoing stream, merged into the queue manager's credits
+or alone in idle slots. Incoming words from other chips update the scale table,
 and the new scales go to the queue manager.
 
 Pipeline of one sample without contention, cycle 0 being the cycle in which
@@ -283,16 +283,16 @@ clear wins.
 A credit from the queue manager for destination d (credit bits 63:58) carries
 d's word if it is pending or written in the cycle of the credit's read. It
 leaves as a kind 2 beat (credit and word) or, when it carries no word, as a
-kind 0 beat (credit only). A cycle in which
-no credit was accepted is an idle slot. In an idle slot a held configuration
-response goes first. Otherwise the next pending word in cyclic order is sent
-alone (kind 1), starting after the last word that an idle slot sent. An idle
-slot sends only words pending at the start of its cycle. After a core reset
-the search starts at word 0. This is the rule of the buffered fat tree switch's cyclic service, where service
-resumes from the first request that was blocked in the previous slot (The
-Buffered Fat Tree Switch for ATM Networks, chapter 3, section 3.3). Merged
-sends clear the pending bit but never move the pointer, so every pending word
-leaves within 64 idle slots that carry no response.
+kind 0 beat (credit only). A cycle in which no credit was accepted is an idle
+slot. In an idle slot a held configuration response goes first. Otherwise the
+next pending word in cyclic order is sent alone (kind 1), starting after the
+last word that an idle slot sent. An idle slot sends only words pending at the
+start of its cycle. After a core reset the search starts at word 0. This is the
+rule of the buffered fat tree switch's cyclic service, where service resumes
+from the first request that was blocked in the previous slot (The Buffered Fat
+Tree Switch for ATM Networks, chapter 3, section 3.3). Merged sends clear the
+pending bit but never move the pointer, so every pending word leaves within 64
+idle slots that carry no response.
 
 A read and a gradient write of the same word in the same cycle are bypassed:
 the written bytes are taken from the registered write data, because the macro
@@ -367,8 +367,7 @@ register, or a slice's registers over the ``cfg_`` bus, and is answered with a
 kind 3 beat with bit 320 high to the requester's device, carrying this chip's
 own device ID from ``OWN_DEVICE``. An engine never executes a beat with bit 320
 high. It drops it and counts it in ``RESPONSE_DROPS``, or in ``BEAT_DROPS``
-during init. Field layouts and the
-register map are in ``interface.rst``.
+during init. Field layouts and the register map are in ``interface.rst``.
 
 Init
 ----
