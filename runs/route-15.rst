@@ -8,9 +8,9 @@ an empty build folder::
 
 Started at 11:28:06 on 2026-12-25, beside the trials of ``cts-07`` and
 ``a1-05`` and a CI run (load average 4.7 to 18.1 over the first three
-hours, logged every five minutes). This record was written while the run
-went on, after both A0 levels had been signed off; the A1 levels, our
-later checks and the hand-off had not run yet.
+hours, logged every five minutes). The session ended while the top's A1
+patch route was running, which stopped the run, and its build folder was
+not kept, so the A1 top, its checks and the hand-off have no result.
 
 Verdicts as printed
 -------------------
@@ -33,9 +33,18 @@ Figures
   higher than the trial's 1.56%, which had the top's cells alone.
 - Scan shift passed on the slice's four chains (2,138 to 2,140 shifts).
 
-The second trial of ``cts-07``, whose top this run repeats, read a skew of
-20.4, 30.8, 16.2 and 16.2 ps at SS in ``make targets``, and in the A1
-trial on its databases the top's second patch route round ended its 64
-iterations on one marker against held shapes (``runs/a1-05.rst``). So
-this run is not expected to pass ``targets``, and may fail ``a1-top``
-and the checks after it.
+Our checks after the A0 sign-off, as printed:
+
+- Scan shift and four-state passed on both A0 levels.
+- Flat timing passed: setup +17.1 ps at SS, hold +4.3 ps at FF, every
+  slice crossing positive (worst hold +8.0 ps, slice 1).
+- ``targets`` failed on one figure, the skew of slice 1 at SS. The skew
+  read 20.4, 30.8, 16.2 and 16.2 ps at SS, 22.0, 24.2, 11.6 and 13.7 ps at
+  TT, and 23.2, 23.8, 11.0 and 14.4 ps at FF for slices 0 to 3 (at most
+  30), the figures of the second trial of ``cts-07``. Every other target
+  passed.
+- ``a1-slice`` built, with no new marker in its squares.
+- ``a1-top`` ran 26a1c8c's A1 scripts, without ef7e281, and had not ended
+  when the session stopped. In the trial on the same databases those
+  scripts stopped at one violation against copies of held shapes
+  (``runs/a1-05.rst``).
