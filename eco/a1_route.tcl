@@ -128,7 +128,7 @@ proc held_copies {} {
 # Shorts on M2, blocked, held the next round at 2 violations, where it had
 # routed clean without them.
 proc square_markers {markers_file} {
-  global block out_dir reroute round
+  global block out_dir reroute round summary
   set dbu [$block getDbUnitsPerMicron]
   set baseline [markers $::env(DRC_BASELINE)]
   set reported [markers $markers_file]
@@ -187,6 +187,8 @@ proc square_markers {markers_file} {
           puts -nonewline $report $record
           regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box -> x1 y1 x2 y2
           puts $blocks [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+          puts $summary "new marker in the squares: $type on $layer $box, $sources"
+          marker_shapes $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
           incr found
         }
       }
@@ -197,6 +199,103 @@ proc square_markers {markers_file} {
   close $blocks
   close $report
   return $found
+}
+
+# SHAPES AT A NEW MARKER
+# drt::check_drc names one side of some markers only (an M1 short of a
+# routed net alone on the top of 26a1c8c). Every shape on the marker's
+# layer within 50 nm of it goes to the round's summary: routed and held
+# wires, obstructions, and the pins and obstructions of the cells there.
+proc marker_shapes {layer_name x1 y1 x2 y2} {
+  global block summary reroute
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.05 * $dbu)}]
+  set near [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+  set found {}
+  set touches {apply {{near a1 b1 a2 b2} {
+    lassign $near n1 m1 n2 m2
+    expr {$a1 <= $n2 && $a2 >= $n1 && $b1 <= $m2 && $b2 >= $m1}
+  }}}
+  dict for {name net} $reroute {
+    if {[$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] in {segment patch}} {
+        lassign $shape kind layer a1 b1 a2 b2
+        if {[$layer getName] eq $layer_name && [{*}$touches $near $a1 $b1 $a2 $b2]} {
+          lappend found [list $kind $name $a1 $b1 $a2 $b2]
+        }
+      } else {
+        lassign $shape kind via x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} continue
+          set a1 [expr {$x + [$box xMin]}]
+          set b1 [expr {$y + [$box yMin]}]
+          set a2 [expr {$x + [$box xMax]}]
+          set b2 [expr {$y + [$box yMax]}]
+          if {[{*}$touches $near $a1 $b1 $a2 $b2]} {
+            lappend found [list "$kind [$via getName]" $name $a1 $b1 $a2 $b2]
+          }
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} continue
+        if {[[$sbox getTechLayer] getName] ne $layer_name} continue
+        if {[{*}$touches $near [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+          lappend found [list special [$net getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} continue
+    if {[{*}$touches $near [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      lappend found [list obstruction - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![{*}$touches $near [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set owner [$inst getName]/[[$iterm getMTerm] getName]:[expr {$net eq "NULL" ? "-" : [$net getName]}]
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] ne $layer_name} continue
+        if {[{*}$touches $near [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]} {
+          lappend found [list pin $owner [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach obs [[$inst getMaster] getObstructions] {
+      if {[$obs getTechLayer] eq "NULL" || [[$obs getTechLayer] getName] ne $layer_name} continue
+      lassign [list [$obs xMin] [$obs yMin] [$obs xMax] [$obs yMax]] a1 b1 a2 b2
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $a2}] [expr {$width - $a1}]] a1 a2
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $b2}] [expr {$height - $b1}]] b1 b2
+      }
+      lassign [list [expr {[$box xMin] + $a1}] [expr {[$box yMin] + $b1}] [expr {[$box xMin] + $a2}] [expr {[$box yMin] + $b2}]] a1 b1 a2 b2
+      if {[{*}$touches $near $a1 $b1 $a2 $b2]} {
+        lappend found [list cell_obstruction [$inst getName]:$orient $a1 $b1 $a2 $b2]
+      }
+    }
+  }
+  foreach shape $found {
+    lassign $shape kind owner a1 b1 a2 b2
+    puts $summary [format "  near the marker: %-18s %-40s %s (%.3f, %.3f) - (%.3f, %.3f)" $kind $owner $layer_name \
+      [expr {double($a1) / $dbu}] [expr {double($b1) / $dbu}] [expr {double($a2) / $dbu}] [expr {double($b2) / $dbu}]]
+  }
+  flush $summary
 }
 
 proc marker_blocks {} {
