@@ -37,11 +37,19 @@ set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
 
 # SIZES
 # The slices stand full height. Two M4 pitches of slack let place_macro put
-# their pins on track. The centre takes all of the top's cells at 55%, less
-# what the west strip and channels hold.
+# their pins on track.
 set core_height [on_grid [expr {$slice_height + 0.096}] $row_height]
 set buffer_keepout [expr {[llength $buffers] * ($buffer_width + 2 * $macro_halo) * ($buffer_height + 2 * $macro_halo)}]
-set centre_width [on_grid [expr {($cell_area / $target_utilization + $buffer_keepout) / $core_height}] $row_height]
+
+# The outline was frozen with the RTL at a centre of 71.55 um (die 461.97 x
+# 92.61 um), sized for the top's cells at 53%. The width stays, and the
+# stage stops if later RTL fills the centre beyond 56%.
+set centre_width 71.55
+set centre_utilization [expr {$cell_area / ($centre_width * $core_height - $buffer_keepout)}]
+puts [format "Centre utilization %.1f%% (sized at %.0f%%)" [expr {100 * $centre_utilization}] [expr {100 * $target_utilization}]]
+if {$centre_utilization > 0.56} {
+  error "floorplan_top: the top's cells fill the frozen centre to [format %.1f [expr {100 * $centre_utilization}]]%"
+}
 
 set slice0_x [expr {$west_width + $macro_halo}]
 set slice1_x [expr {$slice0_x + $slice_width + $channel}]
