@@ -142,7 +142,7 @@ diff -ruN a/tb/cge_model_pkg.sv b/tb/cge_model_pkg.sv
 diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
 --- a/tb/cge_tb.sv
 +++ b/tb/cge_tb.sv
-@@ -242,6 +242,9 @@
+@@ -239,6 +239,9 @@
    int       responses_checked;
    int       requests_dropped;
    longint   queue_drop_cycles [4][$];
@@ -152,7 +152,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
  
    // SCALE UPDATES
    typedef struct {
-@@ -322,6 +325,8 @@
+@@ -329,6 +332,8 @@
      waiting.delete();
      scheduled.delete();
      last_response_slot = -100;
@@ -161,20 +161,20 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      scale_expected.delete();
      for (int source = 0; source < device_count; source++) begin
        for (int group = 0; group < group_count; group++) begin
-@@ -533,8 +538,11 @@
+@@ -541,8 +546,11 @@
                              field.address == ADDR_QUEUE_DROPS) ? int'(field.target) - 1 : -1;
      request.drops_low    = (request.drops_slice < 0) ? 0 : queue_drops_until(request.drops_slice, cycle - 32);
  
--    // Responses that become ready after an OWN_DEVICE write may carry either value
-+    // Responses that become ready after an OWN_DEVICE write may carry either
-+    // value. Beats at the pins in the cycle after the write still compare the old one.
-     if (request.own_either) begin
+-    // Writes that apply later
++    // Writes that apply later. Beats at the pins in the cycle after an
++    // OWN_DEVICE write still compare the old value.
+     if (own_before != model.own_device) begin
 +      own_old = own_before;
 +      own_old_until = cycle + 1;
-       foreach (waiting[index])
-         if (waiting[index].cycle + READY_LATENCY > cycle) begin
-           waiting[index].own_either = 1;
-@@ -551,6 +559,8 @@
+       own_write_cycle.push_back(cycle);
+       own_write_value.push_back(model.own_device);
+     end
+@@ -556,6 +564,8 @@
      logic [255:0] scales;
  
      if (phase == PH_RESET) return;
@@ -183,7 +183,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      case (beat.kind)
        KIND_CREDIT: ;
        KIND_WORD, KIND_CREDIT_WORD: begin
-@@ -666,6 +676,8 @@
+@@ -689,6 +699,8 @@
      string name = register_name(int'(request.request.target), int'(request.request.address));
  
      responses_checked++;
@@ -192,7 +192,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      if (!request.request.write && request.request.target == 1 && request.request.address == ADDR_QUEUE_DROPS) begin
        queue_read_cycle.push_back(request.cycle);
        queue_read_data.push_back(int'(field.data));
-@@ -2562,6 +2574,151 @@
+@@ -2615,6 +2627,151 @@
      end
    endtask
  
@@ -344,7 +344,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
    // A1 DIRECTED TESTS
    // A run names them separated by commas, and they share one start-up,
    // because sign-off allows the bench twelve runs.
-@@ -2582,6 +2739,7 @@
+@@ -2635,6 +2792,7 @@
      foreach (list[index])
        case (list[index])
          "epoch_lag": epoch_lag_checks();

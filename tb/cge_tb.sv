@@ -228,9 +228,6 @@ module cge_tb;
     logic [5:0]    requester;
     config_field_t request;
     logic [31:0]   read_data;
-    logic [5:0]    own_old;
-    logic [5:0]    own_new;
-    bit            own_either;
     bit            lanes_read;
     int            drops_slice;   // QUEUE_DROPS read of this slice, else -1
     int            drops_low;
@@ -254,6 +251,16 @@ module cge_tb;
   longint        scale_latency;
   int            scale_updates;
   int            word_beats_dropped;
+
+  // REGISTER WRITES AGAINST TRAFFIC
+  // OWN_DEVICE goes into responses whose idle slot is at least 3 cycles after
+  // its write at the pins.
+  localparam int OWN_DELAY = 3;
+
+  logic [5:0]  own_settled;            // value ahead of the writes still listed
+  longint      own_settled_cycle;      // its write, -1 for the reset value
+  longint      own_write_cycle [$];
+  logic [5:0]  own_write_value [$];
 
   // CREDIT WORD HISTORY
   logic [7:0]   history [64][32][$];
@@ -336,6 +343,10 @@ module cge_tb;
       write_due[source].delete();
     end
     for (int slice = 0; slice < 4; slice++) queue_drop_cycles[slice].delete();
+    own_settled = '0;
+    own_settled_cycle = -1;
+    own_write_cycle.delete();
+    own_write_value.delete();
   endfunction
 
   // MODEL SELF-CHECK
@@ -522,21 +533,15 @@ module cge_tb;
     request.requester    = beat.device;
     request.request      = field;
     request.read_data    = model.config_access(field.write, int'(field.target), int'(field.address), field.data);
-    request.own_old      = own_before;
-    request.own_new      = model.own_device;
-    request.own_either   = own_before != model.own_device;
     request.lanes_read   = !field.write && field.target == 0 && field.address == ADDR_LANES && model.lanes < 0;
     request.drops_slice  = (!field.write && field.target >= 1 && field.target <= 4 &&
                             field.address == ADDR_QUEUE_DROPS) ? int'(field.target) - 1 : -1;
     request.drops_low    = (request.drops_slice < 0) ? 0 : queue_drops_until(request.drops_slice, cycle - 32);
 
-    // Responses that become ready after an OWN_DEVICE write may carry either value
-    if (request.own_either) begin
-      foreach (waiting[index])
-        if (waiting[index].cycle + READY_LATENCY > cycle) begin
-          waiting[index].own_either = 1;
-          waiting[index].own_new    = model.own_device;
-        end
+    // Writes that apply later
+    if (own_before != model.own_device) begin
+      own_write_cycle.push_back(cycle);
+      own_write_value.push_back(model.own_device);
     end
     waiting.push_back(request);
   endfunction
@@ -657,9 +662,27 @@ module cge_tb;
     while (write_due[device].size() > 0 && write_due[device][0] <= read_cycle) void'(write_due[device].pop_front());
   endfunction
 
+  // OWN_DEVICE in a response of a given idle slot. Writes that no later slot
+  // can precede are folded into the settled value.
+  function automatic logic [5:0] own_at_slot(longint slot);
+    while (own_write_cycle.size() > 0 && own_write_cycle[0] + OWN_DELAY <= slot) begin
+      own_settled_cycle = own_write_cycle.pop_front();
+      own_settled = own_write_value.pop_front();
+    end
+    return own_settled;
+  endfunction
+
+  function automatic string own_write_note(longint slot);
+    longint write_cycle = (own_write_cycle.size() > 0) ? own_write_cycle[0] : own_settled_cycle;
+    if (write_cycle < 0 || slot - write_cycle > 20) return "";
+    return $sformatf(" (OWN_DEVICE write at I = %0d, slot I%s%0d)", write_cycle, (slot < write_cycle) ? "-" : "+",
+                     (slot < write_cycle) ? write_cycle - slot : slot - write_cycle);
+  endfunction
+
   function automatic void check_response(request_t request, beat_t beat);
     config_field_t field = beat.field;
-    config_field_t expected = model.response_field(request.request, request.read_data, request.own_old);
+    logic [5:0]    own = own_at_slot(request.slot);
+    config_field_t expected = model.response_field(request.request, request.read_data, own);
     string name = register_name(int'(request.request.target), int'(request.request.address));
 
     responses_checked++;
@@ -674,8 +697,9 @@ module cge_tb;
     if (field.write != expected.write || field.target != expected.target || field.tag != expected.tag ||
         field.address != expected.address || field.reserved_high != 0 || field.reserved_low != 0)
       fail($sformatf("response for %s (request at %0d): field %h, expected %h", name, request.cycle, field, expected));
-    if (field.own_device != request.own_old && !(request.own_either && field.own_device == request.own_new))
-      fail($sformatf("response for %s: own device %0d, expected %0d", name, field.own_device, request.own_old));
+    if (field.own_device != own)
+      fail($sformatf("response for %s in slot %0d: own device %0d, expected %0d%s", name, request.slot,
+                     field.own_device, own, own_write_note(request.slot)));
     if (request.lanes_read) begin
       if (!(field.data inside {32'd8, 32'd16, 32'd32}))
         fail($sformatf("LANES reads %0d, which can't take one word beat every four cycles", field.data));
@@ -2149,10 +2173,39 @@ module cge_tb;
       end
     end
     wait_responses_with_credits();
+    own_device_slots();
     credit_queue.delete();
     wait_responses();
     drain_and_sweep();
     finish_checks();
+  endtask
+
+  // OWN_DEVICE AT THE IDLE SLOT
+  // Reads at the pins leave in idle slots around an OWN_DEVICE write in cycle
+  // I: with no credits, reads in I-8 to I-4 take slots I to I+4, and against
+  // saturating credits reads in I-9 to I-7 take slots I+2, I+4 and I+6. The
+  // response check wants the old value up to slot I+2 and the new one from I+3.
+  task automatic own_device_slots();
+    int  lead [4] = '{8, 7, 6, 9};
+    for (int trial = 0; trial < 4; trial++) begin
+      bit saturate = trial == 3;
+      credit_queue.delete();
+      wait_responses();
+      for (int index = 0; index <= lead[trial]; index++) begin
+        if (saturate) while (credit_queue.size() < 2) credit(random_below(64));
+        if (index < 3) begin
+          if (!stage_config(0, 0, ADDR_ID, '0)) fail("read not sent");
+        end else if (index == lead[trial]) begin
+          if (!stage_config(1, 0, ADDR_OWN_DEVICE, 32'(model.own_device ^ (6'd1 << trial))))
+            fail("OWN_DEVICE write not sent");
+        end
+        tick();
+      end
+      for (int index = 0; index < 30; index++) begin
+        if (saturate) while (credit_queue.size() < 2) credit(random_below(64));
+        tick();
+      end
+    end
   endtask
 
   task automatic wait_responses_with_credits();
