@@ -152,7 +152,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
  
    // SCALE UPDATES
    typedef struct {
-@@ -329,6 +332,8 @@
+@@ -334,6 +337,8 @@
      waiting.delete();
      scheduled.delete();
      last_response_slot = -100;
@@ -161,7 +161,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      scale_expected.delete();
      for (int source = 0; source < device_count; source++) begin
        for (int group = 0; group < group_count; group++) begin
-@@ -541,8 +546,11 @@
+@@ -546,8 +551,11 @@
                              field.address == ADDR_QUEUE_DROPS) ? int'(field.target) - 1 : -1;
      request.drops_low    = (request.drops_slice < 0) ? 0 : queue_drops_until(request.drops_slice, cycle - 32);
  
@@ -174,7 +174,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
        own_write_cycle.push_back(cycle);
        own_write_value.push_back(model.own_device);
      end
-@@ -556,6 +564,8 @@
+@@ -561,6 +569,8 @@
      logic [255:0] scales;
  
      if (phase == PH_RESET) return;
@@ -183,7 +183,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      case (beat.kind)
        KIND_CREDIT: ;
        KIND_WORD, KIND_CREDIT_WORD: begin
-@@ -689,6 +699,8 @@
+@@ -694,6 +704,8 @@
      string name = register_name(int'(request.request.target), int'(request.request.address));
  
      responses_checked++;
@@ -192,7 +192,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      if (!request.request.write && request.request.target == 1 && request.request.address == ADDR_QUEUE_DROPS) begin
        queue_read_cycle.push_back(request.cycle);
        queue_read_data.push_back(int'(field.data));
-@@ -2615,6 +2627,151 @@
+@@ -2683,6 +2695,151 @@
      end
    endtask
  
@@ -344,7 +344,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
    // A1 DIRECTED TESTS
    // A run names them separated by commas, and they share one start-up,
    // because sign-off allows the bench twelve runs.
-@@ -2635,6 +2792,7 @@
+@@ -2703,6 +2860,7 @@
      foreach (list[index])
        case (list[index])
          "epoch_lag": epoch_lag_checks();

@@ -262,6 +262,11 @@ module cge_tb;
   longint      own_write_cycle [$];
   logic [5:0]  own_write_value [$];
 
+  // READY DROPS
+  bit          ready_before;           // qm_credit_ready in the previous cycle
+  int          ready_drops;
+  longint      ready_low_log [$];
+
   // CREDIT WORD HISTORY
   logic [7:0]   history [64][32][$];
   int           writes [64];
@@ -790,13 +795,28 @@ module cge_tb;
     end
   endfunction
 
-  // qm_credit_ready may only fall in RUN for a response that has waited
+  // In RUN qm_credit_ready falls for one cycle when the oldest response still
+  // unsent has been ready for two cycles, and is high in the next cycle, whose
+  // slot is idle and sends that response.
   function automatic void check_ready();
-    bit justified = 0;
-    if (phase != PH_RUN || ready_now) return;
-    if (waiting.size() > 0 && waiting[0].cycle + READY_LATENCY <= cycle - 1) justified = 1;
-    if (scheduled.size() > 0 && scheduled[$].slot >= cycle - 1) justified = 1;
-    if (!justified) fail("qm_credit_ready low with no configuration response waiting");
+    bit overdue = waiting.size() > 0 && waiting[0].cycle + READY_LATENCY <= cycle - 2;
+    bit was_ready = ready_before;
+    ready_before = ready_now;
+    if (phase != PH_RUN) return;
+    if (!ready_now) begin
+      ready_drops++;
+      ready_low_log.push_back(cycle);
+      if (ready_low_log.size() > 16) void'(ready_low_log.pop_front());
+    end
+    if (ready_now && was_ready && overdue)
+      fail($sformatf("qm_credit_ready high, though the response to the request at %0d has waited since %0d",
+                     waiting[0].cycle, waiting[0].cycle + READY_LATENCY));
+    else if (!ready_now && !was_ready)
+      fail($sformatf("qm_credit_ready low for a second cycle%s", (waiting.size() > 0) ?
+                     $sformatf(", response to the request at %0d ready since %0d", waiting[0].cycle,
+                               waiting[0].cycle + READY_LATENCY) : ""));
+    else if (!ready_now && !overdue)
+      fail("qm_credit_ready low with no configuration response waiting two cycles");
   endfunction
 
   function automatic void assign_slot();
@@ -2173,11 +2193,59 @@ module cge_tb;
       end
     end
     wait_responses_with_credits();
+    ready_trials();
     own_device_slots();
     credit_queue.delete();
     wait_responses();
     drain_and_sweep();
     finish_checks();
+  endtask
+
+  // ONE LOW CYCLE FOR EACH HELD RESPONSE
+  // With a credit offered in every cycle, a read at the pins in cycle I is
+  // ready in I+8 and waits through slots I+8 and I+9. qm_credit_ready is then
+  // low in I+10 alone, and slot I+11 is idle, sends the response and takes a
+  // credit again. Up to four reads one to three cycles apart cost one low
+  // cycle each.
+  task automatic ready_trials();
+    for (int count = 1; count <= 4; count++)
+      for (int spacing = 1; spacing <= 3; spacing++) begin
+        longint first = 0;
+        int     drops;
+        bit     found;
+        beat_t  beat;
+
+        wait_responses_with_credits();
+        drops = ready_drops;
+        for (int index = 0; index < 40; index++) begin
+          while (credit_queue.size() < 2) credit(random_below(64));
+          if (index % spacing == 0 && index / spacing < count) begin
+            if (index == 0) first = cycle;
+            if (!stage_config(0, 0, random_below(10), '0)) fail("request not sent");
+          end
+          tick();
+        end
+        if (waiting.size() + scheduled.size() > 0)
+          fail($sformatf("%0d of %0d held responses not sent 40 cycles after the first request", waiting.size() +
+                         scheduled.size(), count));
+        if (ready_drops - drops != count)
+          fail($sformatf("held responses %0d, %0d cycles apart, cost %0d low cycles under saturating credits", count,
+                         spacing, ready_drops - drops));
+        if (count > 1) continue;
+
+        // Single response, as worked above
+        foreach (ready_low_log[index])
+          if (ready_low_log[index] >= first && ready_low_log[index] != first + 10)
+            fail($sformatf("qm_credit_ready low in I+%0d for a read at the pins in I = %0d, expected I+10 alone",
+                           ready_low_log[index] - first, first));
+        found = 0;
+        foreach (credit_log_cycle[index])
+          if (credit_log_cycle[index] == first + 11) found = 1;
+        if (!found) fail($sformatf("no credit accepted in I+11, the slot after the low cycle (I = %0d)", first));
+        beat = logged_beat(first + 13, found);
+        if (!found || beat.kind != KIND_CONFIG || !beat.response)
+          fail($sformatf("response to the read at %0d not sent in idle slot I+11", first));
+      end
   endtask
 
   // OWN_DEVICE AT THE IDLE SLOT
@@ -2578,6 +2646,8 @@ module cge_tb;
     scale_latency = -1;
     scale_updates = 0;
     word_beats_dropped = 0;
+    ready_before = 0;
+    ready_drops = 0;
     sweep_exact = 0;
     sweep_empty = 0;
     deadline_check = 0;
