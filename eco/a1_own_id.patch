@@ -117,7 +117,7 @@ diff -ruN a/tb/cge_model_pkg.sv b/tb/cge_model_pkg.sv
  
    // ARITHMETIC
    function automatic int floor_log2(int value);
-@@ -197,7 +198,7 @@
+@@ -207,7 +208,7 @@
      int unsigned stale_count [4];
      int unsigned range_drops [4];
      int unsigned queue_drops [4];
@@ -126,7 +126,7 @@ diff -ruN a/tb/cge_model_pkg.sv b/tb/cge_model_pkg.sv
      int          lanes;          // SCALE_LANES, learned from the first LANES read
  
      record_t     record [64][32];
-@@ -395,6 +396,12 @@
+@@ -407,6 +408,12 @@
        status[STATUS_BEAT] = 1'b1;
      endfunction
  
@@ -152,7 +152,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
  
    // SCALE UPDATES
    typedef struct {
-@@ -334,6 +337,8 @@
+@@ -348,6 +351,8 @@
      waiting.delete();
      scheduled.delete();
      last_response_slot = -100;
@@ -161,7 +161,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      scale_expected.delete();
      for (int source = 0; source < device_count; source++) begin
        for (int group = 0; group < group_count; group++) begin
-@@ -546,8 +551,11 @@
+@@ -564,8 +569,11 @@
                              field.address == ADDR_QUEUE_DROPS) ? int'(field.target) - 1 : -1;
      request.drops_low    = (request.drops_slice < 0) ? 0 : queue_drops_until(request.drops_slice, cycle - 32);
  
@@ -174,7 +174,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
        own_write_cycle.push_back(cycle);
        own_write_value.push_back(model.own_device);
      end
-@@ -561,6 +569,8 @@
+@@ -600,6 +608,8 @@
      logic [255:0] scales;
  
      if (phase == PH_RESET) return;
@@ -183,7 +183,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      case (beat.kind)
        KIND_CREDIT: ;
        KIND_WORD, KIND_CREDIT_WORD: begin
-@@ -694,6 +704,8 @@
+@@ -741,6 +751,8 @@
      string name = register_name(int'(request.request.target), int'(request.request.address));
  
      responses_checked++;
@@ -192,7 +192,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      if (!request.request.write && request.request.target == 1 && request.request.address == ADDR_QUEUE_DROPS) begin
        queue_read_cycle.push_back(request.cycle);
        queue_read_data.push_back(int'(field.data));
-@@ -2683,6 +2695,151 @@
+@@ -2857,6 +2869,151 @@
      end
    endtask
  
@@ -344,7 +344,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
    // A1 DIRECTED TESTS
    // A run names them separated by commas, and they share one start-up,
    // because sign-off allows the bench twelve runs.
-@@ -2703,6 +2860,7 @@
+@@ -2877,6 +3034,7 @@
      foreach (list[index])
        case (list[index])
          "epoch_lag": epoch_lag_checks();

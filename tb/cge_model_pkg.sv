@@ -136,6 +136,16 @@ package cge_model_pkg;
     return 8'(result);
   endfunction
 
+  // A word of 32 lanes, each updated with one SCALE value
+  function automatic logic [255:0] scale_word_update(logic [255:0] old_scales, logic [255:0] gradients,
+                                                     logic [23:0] setting);
+    logic [255:0] scales;
+    for (int lane = 0; lane < 32; lane++)
+      scales[8*lane +: 8] = scale_lane(old_scales[8*lane +: 8], gradients[8*lane +: 8], setting[7:0],
+                                       setting[15:8], setting[23:16]);
+    return scales;
+  endfunction
+
   function automatic int unsigned add16(int unsigned counter, int unsigned amount);
     return (counter + amount > 65535) ? 65535 : counter + amount;
   endfunction
@@ -264,6 +274,10 @@ package cge_model_pkg;
       return word;
     endfunction
 
+    function void scale_store(int sender, logic [255:0] scales);
+      for (int lane = 0; lane < 32; lane++) scale_byte[sender][lane] = scales[8*lane +: 8];
+    endfunction
+
     // Sample update without side effects
     function tap_result_t evaluate(int source, int group, longint delay, longint local_time);
       tap_result_t result;
@@ -380,10 +394,8 @@ package cge_model_pkg;
       end
       word_beat_seen = 1;
       last_word_beat = cycle;
-      for (int lane = 0; lane < 32; lane++)
-        scale_byte[sender][lane] = scale_lane(scale_byte[sender][lane], word[8*lane +: 8],
-                                              scale_config[7:0], scale_config[15:8], scale_config[23:16]);
-      scales = scale_word(sender);
+      scales = scale_word_update(scale_word(sender), word, scale_config);
+      scale_store(sender, scales);
       return 1;
     endfunction
 

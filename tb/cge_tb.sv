@@ -244,23 +244,37 @@ module cge_tb;
   typedef struct {
     longint       cycle;
     logic [5:0]   device;
-    logic [255:0] scales;
+    logic [255:0] gradients;
+    logic [255:0] old_scales;      // scales of the sender ahead of this beat
+    logic [255:0] scales;          // with the newest SCALE
+    logic [23:0]  settings [16];   // SCALE values the beat may take, newest last
+    int           setting_count;
   } scale_update_t;
 
+  // A beat less than 16 cycles after a SCALE write may take any SCALE value
+  // since the one that stood 16 cycles before it, the same in all its lanes.
+  // The model goes on with the newest value and is corrected at the update.
   scale_update_t scale_expected [$];
   longint        scale_latency;
   int            scale_updates;
   int            word_beats_dropped;
+  int            scale_old_taken [32];   // beats in the window by cycles after the write
+  int            scale_new_taken [32];
 
   // REGISTER WRITES AGAINST TRAFFIC
   // OWN_DEVICE goes into responses whose idle slot is at least 3 cycles after
-  // its write at the pins.
-  localparam int OWN_DELAY = 3;
+  // its write at the pins, SCALE into word beats at least 16 cycles after it.
+  localparam int OWN_DELAY   = 3;
+  localparam int SCALE_DELAY = 16;
 
   logic [5:0]  own_settled;            // value ahead of the writes still listed
   longint      own_settled_cycle;      // its write, -1 for the reset value
   longint      own_write_cycle [$];
   logic [5:0]  own_write_value [$];
+  logic [23:0] scale_settled;
+  longint      scale_write_cycle [$];
+  logic [23:0] scale_write_value [$];
+  longint      scale_write_log [$];    // recent SCALE writes, for messages
 
   // READY DROPS
   bit          ready_before;           // qm_credit_ready in the previous cycle
@@ -352,6 +366,10 @@ module cge_tb;
     own_settled_cycle = -1;
     own_write_cycle.delete();
     own_write_value.delete();
+    scale_settled = SCALE_RESET;
+    scale_write_cycle.delete();
+    scale_write_value.delete();
+    scale_write_log.delete();
   endfunction
 
   // MODEL SELF-CHECK
@@ -548,7 +566,28 @@ module cge_tb;
       own_write_cycle.push_back(cycle);
       own_write_value.push_back(model.own_device);
     end
+    if (field.write && field.target == TARGET_TOP && field.address == ADDR_SCALE) begin
+      scale_write_cycle.push_back(cycle);
+      scale_write_value.push_back(model.scale_config);
+      scale_write_log.push_back(cycle);
+      if (scale_write_log.size() > 8) void'(scale_write_log.pop_front());
+    end
     waiting.push_back(request);
+  endfunction
+
+  // SCALE values that a word beat in this cycle may take
+  function automatic void take_settings(inout scale_update_t update);
+    while (scale_write_cycle.size() > 0 && scale_write_cycle[0] + SCALE_DELAY <= cycle) begin
+      void'(scale_write_cycle.pop_front());
+      scale_settled = scale_write_value.pop_front();
+    end
+    update.settings[0]   = scale_settled;
+    update.setting_count = 1;
+    foreach (scale_write_value[index])
+      if (update.setting_count < 16) update.settings[update.setting_count++] = scale_write_value[index];
+    if (update.settings[update.setting_count - 1] != model.scale_config)
+      fail($sformatf("bench: SCALE 0x%06h in the model, 0x%06h in the write list", model.scale_config,
+                     update.settings[update.setting_count - 1]));
   endfunction
 
   function automatic void process_beat();
@@ -561,10 +600,18 @@ module cge_tb;
     case (beat.kind)
       KIND_CREDIT: ;
       KIND_WORD, KIND_CREDIT_WORD: begin
-        if (model.word_beat_in(cycle, int'(beat.device), beat.word, running, count_drop, scales))
-          scale_expected.push_back('{cycle: cycle, device: beat.device, scales: scales});
-        else
+        scale_update_t update;
+        update.old_scales = model.scale_word(int'(beat.device));
+        if (model.word_beat_in(cycle, int'(beat.device), beat.word, running, count_drop, scales)) begin
+          update.cycle     = cycle;
+          update.device    = beat.device;
+          update.gradients = beat.word;
+          update.scales    = scales;
+          take_settings(update);
+          scale_expected.push_back(update);
+        end else begin
           word_beats_dropped++;
+        end
       end
       default: begin
         if (!running) model.init_beat_drop(count_drop);
@@ -883,6 +930,97 @@ module cge_tb;
     check_word(int'(beat.device), beat.word, $sformatf("idle-slot beat for word %0d", beat.device));
   endfunction
 
+  // Runs of equal lanes, the first four of them
+  function automatic string lane_runs(logic [255:0] word);
+    string text = "";
+    int    first = 0;
+    int    runs = 0;
+    for (int lane = 1; lane <= 32 && runs < 4; lane++)
+      if (lane == 32 || word[8*lane +: 8] != word[8*first +: 8]) begin
+        text = {text, (runs > 0) ? ", " : "", (lane - 1 == first) ? $sformatf("lane %0d ", first) :
+                $sformatf("lanes %0d-%0d ", first, lane - 1), $sformatf("%0d", word[8*first +: 8])};
+        runs++;
+        first = lane;
+      end
+    return (first < 32) ? {text, ", ..."} : text;
+  endfunction
+
+  // Latest SCALE write at or before a cycle, else -1
+  function automatic longint scale_write_before(longint at);
+    longint latest = -1;
+    foreach (scale_write_log[index])
+      if (scale_write_log[index] <= at) latest = scale_write_log[index];
+    return latest;
+  endfunction
+
+  // A beat's place against the nearest SCALE write
+  function automatic string scale_place(longint beat_cycle);
+    longint nearest = 0;
+    longint distance;
+    if (scale_write_log.size() == 0) return $sformatf("beat at %0d", beat_cycle);
+    foreach (scale_write_log[index]) begin
+      distance = beat_cycle - scale_write_log[index];
+      if (index == 0 || (distance < 0 ? -distance : distance) < (nearest < 0 ? -nearest : nearest))
+        nearest = distance;
+    end
+    if (nearest <= -SCALE_DELAY || nearest >= 2 * SCALE_DELAY) return $sformatf("beat at %0d", beat_cycle);
+    return $sformatf("beat at I%s%0d, SCALE write at I = %0d", (nearest < 0) ? "-" : "+",
+                     (nearest < 0) ? -nearest : nearest, beat_cycle - nearest);
+  endfunction
+
+  // The word must take one of the beat's SCALE values in all its lanes. When
+  // that is not the newest, the model and the later beats of the sender in
+  // flight are worked again from it.
+  function automatic void check_scale_word(scale_update_t expected);
+    int           taken = -1;
+    logic [255:0] candidate;
+    longint       write_cycle;
+
+    for (int index = expected.setting_count - 1; index >= 0 && taken < 0; index--) begin
+      candidate = scale_word_update(expected.old_scales, expected.gradients, expected.settings[index]);
+      if (scale_data_now == candidate) taken = index;
+    end
+    if (taken < 0) begin
+      string text = "";
+      if (expected.setting_count == 1) begin
+        for (int lane = 0; lane < group_count; lane++)
+          if (scale_data_now[8*lane +: 8] != expected.scales[8*lane +: 8]) begin
+            fail($sformatf("scale of device %0d lane %0d is %0d, expected %0d (%s)", expected.device, lane,
+                           scale_data_now[8*lane +: 8], expected.scales[8*lane +: 8], scale_place(expected.cycle)));
+            break;
+          end
+        return;
+      end
+      for (int index = 0; index < expected.setting_count; index++) begin
+        candidate = scale_word_update(expected.old_scales, expected.gradients, expected.settings[index]);
+        text = {text, (index > 0) ? ", " : "", $sformatf("SCALE 0x%06h gives %s", expected.settings[index],
+                                                          lane_runs(candidate))};
+      end
+      fail($sformatf("scales of device %0d take no one SCALE value (%s): %s; %s", expected.device,
+                     scale_place(expected.cycle), lane_runs(scale_data_now), text));
+      return;
+    end
+
+    if (expected.setting_count > 1) begin
+      write_cycle = scale_write_before(expected.cycle);
+      if (write_cycle >= 0 && expected.cycle - write_cycle < 32) begin
+        if (taken == expected.setting_count - 1) scale_new_taken[expected.cycle - write_cycle]++;
+        else scale_old_taken[expected.cycle - write_cycle]++;
+      end
+    end
+    if (candidate != expected.scales) begin
+      logic [255:0] current = candidate;
+      foreach (scale_expected[index])
+        if (scale_expected[index].device == expected.device) begin
+          scale_expected[index].old_scales = current;
+          current = scale_word_update(current, scale_expected[index].gradients,
+                                      scale_expected[index].settings[scale_expected[index].setting_count - 1]);
+          scale_expected[index].scales = current;
+        end
+      model.scale_store(int'(expected.device), current);
+    end
+  endfunction
+
   function automatic void check_scale();
     bit window = reset_window();
     if ((phase == PH_RESET && !window) || phase == PH_INIT) return;
@@ -901,12 +1039,7 @@ module cge_tb;
         if (scale_device_now != expected.device)
           fail($sformatf("qm_scale_device %0d, expected %0d (beat at %0d)", scale_device_now, expected.device,
                          expected.cycle));
-        for (int lane = 0; lane < group_count; lane++)
-          if (scale_data_now[8*lane +: 8] != expected.scales[8*lane +: 8]) begin
-            fail($sformatf("scale of device %0d lane %0d is %0d, expected %0d (beat at %0d)", expected.device, lane,
-                           scale_data_now[8*lane +: 8], expected.scales[8*lane +: 8], expected.cycle));
-            break;
-          end
+        check_scale_word(expected);
       end
     end
     if (window || scale_expected.size() == 0) return;
@@ -1526,6 +1659,46 @@ module cge_tb;
     end
   endtask
 
+  // SCALE WRITTEN WHILE WORDS ARE IN THE LANES
+  // Word beats four cycles apart pass a SCALE write at the pins in cycle I,
+  // from I-8+offset to I+20+offset, and each must take one SCALE value in all
+  // of its lanes: the old one before I, the new one from I+16. A second train
+  // from I+32 on updates the same senders, so that with a band a scale stored
+  // from mixed values shows again. The first change, with every gradient +10,
+  // gives 118 in every lane with the old value and 44 with the new one.
+  function automatic logic [255:0] random_word();
+    logic [255:0] word;
+    for (int lane = 0; lane < 32; lane++) word[8*lane +: 8] = 8'(random32());
+    return word;
+  endfunction
+
+  task automatic scale_write_trains();
+    logic [23:0] changes [4][2] = '{'{24'h00_1080, 24'h00_2040}, '{24'h0C_2040, 24'h0C_7090},
+                                    '{24'h00_1080, 24'h1E_1080}, '{24'h28_FF00, 24'h03_01FF}};
+    string       text = "";
+
+    foreach (changes[change])
+      for (int offset = 0; offset < 4; offset++) begin
+        // Old value at least 16 cycles ahead of the first beat
+        config_write(0, ADDR_SCALE, changes[change][0]);
+        wait_responses();
+        idle(8);
+        for (int relative = -8; relative < 64; relative++) begin
+          int step = (relative < 32) ? relative - offset + 8 : relative - 32;
+          if (relative == 0 && !stage_config(1, 0, ADDR_SCALE, changes[change][1])) fail("SCALE write not sent");
+          if (relative != 0 && step >= 0 && step % 4 == 0 && step < 32)
+            send_word(KIND_WORD, 44 + step / 4, (change == 0) ? {32{8'd10}} : random_word());
+          tick();
+        end
+        wait_responses();
+      end
+
+    // Value taken by cycles after the write
+    for (int offset = 1; offset < SCALE_DELAY; offset++)
+      text = {text, $sformatf(" %0d:%0d/%0d", offset, scale_old_taken[offset], scale_new_taken[offset])};
+    $display("INFO beats after a SCALE write, cycles:old/new taken%s", text);
+  endtask
+
   task automatic run_scale();
     startup(48'h0000_0100_0000 + 48'(random32() % 5000));
     config_read(0, ADDR_LANES);
@@ -1596,6 +1769,7 @@ module cge_tb;
     config_read(0, ADDR_BEAT_DROPS);
     config_read(0, ADDR_STATUS);
     config_read(0, ADDR_STATUS);
+    scale_write_trains();
 
     // One word beat every four cycles with gradients flowing
     for (int index = 0; index < 400; index++) begin
@@ -2646,6 +2820,10 @@ module cge_tb;
     scale_latency = -1;
     scale_updates = 0;
     word_beats_dropped = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      scale_old_taken[offset] = 0;
+      scale_new_taken[offset] = 0;
+    end
     ready_before = 0;
     ready_drops = 0;
     sweep_exact = 0;
