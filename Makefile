@@ -165,7 +165,7 @@ $(1)/slew_repair.odb: $(1)/detail_route.odb $(1)/stamps/slew_repair
 	$(PYTHON_EXE) tests/eco_wires/compare_def.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(1)/slew_repair_before.def $(1)/slew_repair_after.def 2>&1 | tee $(1)/logs/slew_repair_wires.log \
 	  || { rm -f $$@; exit 1; }
-$(1)/final.odb: $(1)/clock_offset.odb $(1)/stamps/final
+$(1)/final.odb: $(1)/$(or $(8),clock_offset).odb $(1)/stamps/final
 	$$(call run_stage,$(2),$(3),$$<,$(4),flow/scripts/final.tcl,$(routed_env))
 $(1)/final.gds: $(1)/final.odb $(6)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -182,7 +182,7 @@ $(1)/timing.done: $(1)/placed.odb $(1)/stamps/timing
 endef
 
 $(eval $(call level_rules,$(SLICE_DIR),cge_slice,slice,$(SLICE_SDC),,,$(PLATFORM_DIR)/lef/fakeram7_128x64.lef))
-$(eval $(call level_rules,$(TOP_DIR),cge_top,top,$(TOP_SDC),$(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice_slow.lib,$(SLICE_DIR)/final.gds,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_DIR)/cge_slice.lef))
+$(eval $(call level_rules,$(TOP_DIR),cge_top,top,$(TOP_SDC),$(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice_slow.lib,$(SLICE_DIR)/final.gds,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_DIR)/cge_slice.lef,eco))
 
 # Slice clock offsets (clock_offset.tcl): three sessions, one corner each, the
 # first on the slice's final database. The slice has no trunk of its own, so
@@ -198,9 +198,32 @@ $(TOP_DIR)/clock_offset.odb: $(TOP_DIR)/slew_repair.odb $(TOP_DIR)/stamps/clock_
 $(SLICE_DIR)/clock_offset.odb: $(SLICE_DIR)/slew_repair.odb $(SLICE_DIR)/stamps/clock_offset
 	cp $< $@
 
+# TOP REPAIR ON THE ROUTED DATABASE
+# The misses left on the routed top are repaired by the stage of mk/eco.mk,
+# timed from the slew repair stage's extraction: the offset stage swaps
+# twins of the same layout only, so the wires are the ones extracted. The
+# changed nets are rerouted among held wires, and the stage fails if the
+# router's check finds a new marker or any other net's wires changed. With
+# nothing to repair the database passes through.
+scripts_eco = open.tcl eco.tcl eco_route.tcl eco_splice.tcl eco_wires.tcl eco_drc.tcl
+$(eval $(call stamp_rule,$(TOP_DIR),top,$(TOP_SDC),eco))
+top_eco = $(MAKE) --no-print-directory ECO_DESIGN=cge_top ECO_LEVEL=top ECO_SDC=$(TOP_SDC) \
+  ECO_IN=$(TOP_DIR)/clock_offset.odb ECO_SPEF=$(TOP_DIR)/eco_spef ECO_OUT=$(TOP_DIR)/eco
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/clock_offset.odb $(TOP_DIR)/stamps/eco tests/eco_wires/compare_def.py
+	rm -rf $(TOP_DIR)/eco $(TOP_DIR)/eco_spef
+	mkdir -p $(TOP_DIR)/eco_spef
+	ln -s ../slew_repair.spef $(TOP_DIR)/eco_spef/SS.spef
+	ln -s ../slew_repair.spef $(TOP_DIR)/eco_spef/FF.spef
+	$(top_eco) $(TOP_DIR)/eco/repair.odb
+	if [ -s $(TOP_DIR)/eco/reroute.nets ]; then \
+	  $(top_eco) -j2 $(TOP_DIR)/eco/eco.odb $(TOP_DIR)/eco/drc.rpt && \
+	  $(top_eco) check-eco-wires && cp $(TOP_DIR)/eco/eco.odb $@; \
+	else cp $(TOP_DIR)/eco/repair.odb $@; fi
+
 $(foreach s,$(STAGES) $(ROUTE_STAGES),$(eval $(s)-slice: $(SLICE_DIR)/$(s).odb))
-$(foreach s,$(STAGES) $(ROUTE_STAGES),$(eval $(s)-top: $(TOP_DIR)/$(s).odb))
-.PHONY: $(foreach s,$(STAGES) $(ROUTE_STAGES),$(s)-slice $(s)-top)
+$(foreach s,$(STAGES) $(ROUTE_STAGES) eco,$(eval $(s)-top: $(TOP_DIR)/$(s).odb))
+.PHONY: $(foreach s,$(STAGES) $(ROUTE_STAGES),$(s)-slice $(s)-top) eco-top
 
 gds-slice: $(SLICE_DIR)/final.gds
 gds-top: $(TOP_DIR)/final.gds
