@@ -375,7 +375,7 @@ check-a1-nets-negative: $(SLICE_DIR)/synth.v $(TOP_DIR)/synth.v
 	grep -v grd_stale_q $(SLICE_DIR)/synth.v > $(CI_DIR)/slice_without_stale.v
 	! tests/check_a1_nets.sh $(CI_DIR)/slice_without_stale.v $(TOP_DIR)/synth.v
 
-ci: ci-function ci-flow check-a1-nets ci-a1 check-eco-wires-cases
+ci: ci-function ci-flow check-a1-nets ci-a1 check-eco-wires-cases check-a1-markers
 
 # SIGN-OFF
 # Both levels of A0 to GDS and the command on each (the slice first, since

@@ -51,17 +51,60 @@ puts "a1_drc: [llength $tiles] squares of 20 um checked"
 if {[info exists ::env(DRC_BASELINE)]} {
   set before [markers $::env(DRC_BASELINE)]
   set after [markers $::env(STAGE_OUT).tmp]
-  set new_count 0
-  set new [open [file rootname $::env(STAGE_OUT)]_new.rpt w]
+  set new_keys {}
   dict for {key count} $after {
     set old [expr {[dict exists $before $key] ? [dict get $before $key] : 0}]
     if {$count > $old} {
-      puts $new $key
-      incr new_count [expr {$count - $old}]
+      lappend new_keys $key [expr {$count - $old}]
+    }
+  }
+
+  # Sources of each new marker, and the owners of the shapes at it
+  set sources_of [dict create]
+  set report [open $::env(STAGE_OUT).tmp]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources ""
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      set sources $line
+    } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+      dict lappend sources_of [list $type $layer $box] $sources
+    }
+  }
+  close $report
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set shapes {}
+  foreach {key extra} $new_keys {
+    lassign $key type layer box
+    regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box -> x1 y1 x2 y2
+    lappend shapes [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+  }
+  set owners {}
+  if {[llength $shapes] > 0} {
+    set owners [touching_owners $shapes]
+  }
+
+  # Same-net markers (a1_geometry.tcl) are listed and not counted
+  set new_count 0
+  set same_net 0
+  set new [open [file rootname $::env(STAGE_OUT)]_new.rpt w]
+  foreach {key extra} $new_keys shape_owners $owners {
+    set all_own 1
+    foreach sources [lsort -unique [dict get $sources_of $key]] {
+      if {![same_net_marker $sources $shape_owners]} {
+        set all_own 0
+      }
+    }
+    if {$all_own} {
+      puts $new "same-net, not counted: $key [lindex [dict get $sources_of $key] 0]"
+      incr same_net $extra
+    } else {
+      puts $new "$key [lsort -unique [dict get $sources_of $key]], touching [join $shape_owners {, }]"
+      incr new_count $extra
     }
   }
   close $new
-  set line "markers: [dict size $before] before, [dict size $after] after, $new_count new"
+  set line "markers: [dict size $before] before, [dict size $after] after, $new_count new, $same_net same-net not counted"
   puts "a1_drc: $line"
   if {$new_count > 0} {
     error "a1_drc: $new_count new router markers, listed in [file rootname $::env(STAGE_OUT)]_new.rpt"

@@ -88,3 +88,125 @@ proc markers {path} {
   close $report
   return $found
 }
+
+# SAME-NET MARKERS
+# drt::check_drc also marks patterns of one net alone. On the A1 top a V1
+# via whose M1 lies inside the L-shaped input pin of a spare NOR2, at the
+# corner of the pin's tab, came out as a Short and an end-of-line keep-out
+# naming that net and nothing else, and the router's own check passed it.
+# A marker is taken as its net's own when its sources name one net and
+# nothing else, and every shape on its layer that touches its box (wires,
+# special wires, pins, obstructions and cell obstructions) belongs to that
+# net. Such markers are listed apart and not counted as new.
+set a1_wire_script [file normalize [file join [file dirname [info script]] .. flow scripts eco_wires.tcl]]
+
+# The owners of the shapes that touch each marker, one list per marker,
+# for markers given as {layer x1 y1 x2 y2} in database units
+proc touching_owners {markers} {
+  if {[info commands wire_shapes] eq ""} {
+    uplevel #0 [list source $::a1_wire_script]
+  }
+  set block [ord::get_db_block]
+  set owners [lmap marker $markers { list }]
+  set check {apply {{markers owners layer_name owner a1 b1 a2 b2} {
+    set index 0
+    foreach marker $markers {
+      lassign $marker layer x1 y1 x2 y2
+      if {$layer eq $layer_name && $a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1} {
+        lset owners $index [lsort -unique [concat [lindex $owners $index] [list $owner]]]
+      }
+      incr index
+    }
+    return $owners
+  }}}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] in {segment patch}} {
+          lassign $shape kind layer a1 b1 a2 b2
+          set owners [{*}$check $markers $owners [$layer getName] $name $a1 $b1 $a2 $b2]
+        } else {
+          lassign $shape kind via x y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq "NULL"} continue
+            set owners [{*}$check $markers $owners [[$box getTechLayer] getName] $name \
+              [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          lassign [$sbox getViaXY] x y
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq "NULL"} continue
+            set owners [{*}$check $markers $owners [[$box getTechLayer] getName] $name \
+              [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        } else {
+          set owners [{*}$check $markers $owners [[$sbox getTechLayer] getName] $name \
+            [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq "NULL"} continue
+    set owners [{*}$check $markers $owners [[$box getTechLayer] getName] obstruction \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach marker $markers {
+      lassign $marker layer x1 y1 x2 y2
+      if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+        set near 1
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set owner [expr {$net eq "NULL" ? "pin [$inst getName]/[[$iterm getMTerm] getName]" : [$net getName]}]
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        set owners [{*}$check $markers $owners [$layer getName] $owner \
+          [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach obs [[$inst getMaster] getObstructions] {
+      if {[$obs getTechLayer] eq "NULL"} continue
+      lassign [list [$obs xMin] [$obs yMin] [$obs xMax] [$obs yMax]] a1 b1 a2 b2
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $a2}] [expr {$width - $a1}]] a1 a2
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $b2}] [expr {$height - $b1}]] b1 b2
+      }
+      set owners [{*}$check $markers $owners [[$obs getTechLayer] getName] "cell [$inst getName]" \
+        [expr {[$box xMin] + $a1}] [expr {[$box yMin] + $b1}] [expr {[$box xMin] + $a2}] [expr {[$box yMin] + $b2}]]
+    }
+  }
+  return $owners
+}
+
+# 1 when the sources (a srcs line) name one net and nothing else, and that
+# net owns every touching shape
+proc same_net_marker {sources owners} {
+  set tokens [lrange [regexp -all -inline {\S+} $sources] 1 end]
+  if {[llength $tokens] != 1 || ![regexp {^net:(.*)$} [lindex $tokens 0] -> name]} {
+    return 0
+  }
+  expr {[llength $owners] > 0 && [lsort -unique $owners] eq [list $name]}
+}

@@ -156,6 +156,7 @@ proc square_markers {markers_file} {
   }
 
   set index 0
+  set candidates {}
   foreach tile [change_squares $::env(DRC_BOXES)] {
     lassign $tile x1 y1
     if {![dict exists $reached [list [expr {($x1 - [$die xMin]) / $step}] [expr {($y1 - [$die yMin]) / $step}]]]} continue
@@ -184,18 +185,33 @@ proc square_markers {markers_file} {
           }
         }
         if {$routed && [dict get $seen $key] > $before} {
-          puts -nonewline $report $record
           regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box -> x1 y1 x2 y2
-          puts $blocks [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
-          puts $summary "new marker in the squares: $type on $layer $box, $sources"
-          marker_shapes $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-          incr found
+          lappend candidates [list $record $type $layer $box $sources \
+            [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]]
         }
       }
     }
     close $channel
   }
   file delete $part
+
+  # Same-net markers (a1_geometry.tcl) are listed and not counted
+  set owners {}
+  if {[llength $candidates] > 0} {
+    set owners [touching_owners [lmap candidate $candidates {lindex $candidate 5}]]
+  }
+  foreach candidate $candidates shape_owners $owners {
+    lassign $candidate record type layer box sources marker
+    if {[same_net_marker $sources $shape_owners]} {
+      puts $summary "same-net marker in the squares, not counted: $type on $layer $box, $sources"
+      continue
+    }
+    puts -nonewline $report $record
+    puts $blocks $marker
+    puts $summary "new marker in the squares: $type on $layer $box, $sources, touching [join $shape_owners {, }]"
+    marker_shapes {*}$marker
+    incr found
+  }
   close $blocks
   close $report
   return $found

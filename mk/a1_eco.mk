@@ -18,7 +18,7 @@ A1_SCRIPTS     = eco/a1_patch.tcl flow/scripts/open.tcl
 A1_WIRE_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/eco_splice.tcl flow/scripts/eco_wires.tcl
 A1_ROUTE_SCRIPTS = eco/a1_route.tcl eco/a1_geometry.tcl $(A1_WIRE_SCRIPTS)
 
-.PHONY: a1 a1-slice a1-top check-a1-equiv check-a1-eco-wires check-a1-compare-negative
+.PHONY: a1 a1-slice a1-top check-a1-equiv check-a1-eco-wires check-a1-compare-negative check-a1-markers
 
 a1: a1-slice a1-top
 a1-slice: $(A1_SLICE_DIR)/final.gds $(A1_SLICE_VIEWS) $(A1_SLICE_DIR)/timing.done $(A1_SLICE_DIR)/eco/drc_after.rpt
@@ -215,3 +215,12 @@ $(A1_SLICE_DIR)/final.gds: $(A1_SLICE_DIR)/final.odb
 
 $(A1_TOP_DIR)/final.gds: $(A1_TOP_DIR)/final.odb $(A1_SLICE_DIR)/final.gds $(A1_SLICE_VIEWS)
 	$(call a1_gds,$(A1_TOP_DIR),cge_top,$(A1_SLICE_DIR)/final.gds,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(A1_SLICE_DIR)/cge_slice.lef)
+
+# SAME-NET MARKER CASES
+# The classifier's verdicts on hand-written cases, and its failure when it
+# reads the sources alone
+check-a1-markers:
+	tclsh tests/a1_markers/same_net.tcl
+	if SAME_NET_SOURCES_ONLY=1 tclsh tests/a1_markers/same_net.tcl; then \
+	  echo "the marker cases passed a classifier that reads the sources alone"; exit 1; fi
+	@echo "the marker cases rejected a classifier that reads the sources alone, as they should"

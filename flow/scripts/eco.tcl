@@ -41,14 +41,18 @@ step_done "input DEF"
 # builds or changes are estimated from placement: without a source the
 # resizer times them with no wire at all (EST-0027), and estimate_parasitics
 # ahead of read_spef stops repair_design (EST-0104).
-foreach corner $corners {
-  set spef $::env(ECO_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
-  if {[llength $corners] == 1} {
-    read_spef $spef
-  } else {
-    read_spef -corner $corner $spef
+proc read_parasitics {} {
+  global corners
+  foreach corner $corners {
+    set spef $::env(ECO_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
+    if {[llength $corners] == 1} {
+      read_spef $spef
+    } else {
+      read_spef -corner $corner $spef
+    }
   }
 }
+read_parasitics
 est::set_parasitics_src placement
 scan_held { puts $summary [slack_line "before, func"] }
 puts $summary "before: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
@@ -186,10 +190,28 @@ scan_held {
 }
 step_done "register Vt"
 
-repair_design -slew_margin 5 -cap_margin 5
-step_done "repair_design"
+# SETUP BY SWAPS ON THE SPEF
+# The resizer re-estimates from placement every net of a cell that it
+# changes. On the top of 93a3a8c a swap at one load of a 53-load buffer's
+# net made the net read about 30 ps early, and the second of two misses on
+# it was left as repaired (-7.1 ps once extracted). Swaps and sizings leave
+# every wire as it was until the reroute, so the SPEF is read again after
+# each pass, and the pass repeats while a miss remains.
 set setup_options {-setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_pin_swap
   -skip_gate_cloning -skip_buffer_removal}
+scan_held {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    repair_timing {*}$setup_options -skip_buffering -skip_size_down
+    read_parasitics
+    set worst [sta::worst_slack -max]
+    puts $summary [format "setup pass %d on the SPEF: WNS %.1f ps" $pass $worst]
+    if {$worst >= 0} break
+  }
+}
+step_done "setup by swaps"
+
+repair_design -slew_margin 5 -cap_margin 5
+step_done "repair_design"
 scan_held {
   repair_timing {*}$setup_options -skip_buffering -skip_size_down
   repair_timing {*}$setup_options
