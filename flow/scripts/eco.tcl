@@ -190,13 +190,18 @@ scan_held {
 }
 step_done "register Vt"
 
+repair_design -slew_margin 5 -cap_margin 5
+step_done "repair_design"
+
 # SETUP BY SWAPS ON THE SPEF
 # The resizer re-estimates from placement every net of a cell that it
 # changes. On the top of 93a3a8c a swap at one load of a 53-load buffer's
 # net made the net read about 30 ps early, and the second of two misses on
 # it was left as repaired (-7.1 ps once extracted). Swaps and sizings leave
 # every wire as it was until the reroute, so the SPEF is read again after
-# each pass, and the pass repeats while a miss remains.
+# each pass, and the pass repeats while a miss remains. The passes follow
+# repair_design, since a swap ahead of it crashed in the global router's
+# callback (grt::GlobalRouter::addDirtyNet).
 set setup_options {-setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_pin_swap
   -skip_gate_cloning -skip_buffer_removal}
 scan_held {
@@ -210,8 +215,6 @@ scan_held {
 }
 step_done "setup by swaps"
 
-repair_design -slew_margin 5 -cap_margin 5
-step_done "repair_design"
 scan_held {
   repair_timing {*}$setup_options -skip_buffering -skip_size_down
   repair_timing {*}$setup_options
