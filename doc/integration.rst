@@ -11,16 +11,17 @@ are given for a hierarchical check of the top. Ports, registers and cycle
 relations are in the Interface document, and the requirements in the
 specification.
 
-Every figure below stands in a table with the run that made it. A0's
-figures are from ``route-07``, ``make -j2 signoff NUM_CORES=8`` from an
-empty build at commit 23adcc5. ``route-10`` (release 1.0, commit 53096e4,
-the same command from an empty build) repeated every one of them but for
-the top's slew, SLVT share and power, which a slew repair on the routed top
-changed (92 drivers swapped to SLVT twins of the same layout); those are
-given from ``route-10``. A1's figures are from ``route-07`` where so
-marked and ``route-10`` otherwise. All are read from sign-off's reports, the flow's outputs and
-the project's own checks. Constraints are quoted from the SDC and marked as such,
-since no run makes them.
+Every figure below stands in a table with the run that made it. The
+outline, regions and pins are from ``route-07``, ``make -j2 signoff
+NUM_CORES=8`` from an empty build at commit 23adcc5. The pin scripts are
+unchanged since, and ``route-16`` has the same die, core and centre width
+(its sign-off and ``make targets`` read 461.97 x 92.61 um and 8.1 um
+channels). Timing, clock,
+budget and power figures are from ``route-16`` (f65cbe4), the current
+design, where a row names it; other rows name their run. All are read
+from sign-off's reports, the flow's outputs and the project's own checks.
+Constraints are quoted from the SDC and marked as such, since no run makes
+them.
 
 Outline and layers
 ------------------
@@ -381,9 +382,8 @@ long wires over slices 1 and 2 made more.
      - ``budget-01``
 
 ``make slice-context`` gives the same table for a routed top. On
-``route-13``'s routed top (32f8f5c; the slew repair stage's database and
-SPEF, since that run stopped before the final stage) every group stayed
-within its budget at SS and FF:
+``route-16``'s routed top (f65cbe4, the final database and its SPEF) every
+group stays within its budget at SS and FF:
 
 .. list-table::
    :header-rows: 1
@@ -394,80 +394,39 @@ within its budget at SS and FF:
      - Worst, FF
    * - ``core_clk``, ``core_rst_n``
      - 30, 150 ps
-     - 18.8, 57.5 ps
-     - 11.2, 41.5 ps
+     - 22.4, 45.7 ps
+     - 12.3, 33.0 ps
    * - ``smp_valid``, ``smp_data``, ``smp_time``, ``smp_epoch``
      - 280 ps
-     - 187.7, 264.3 (``u_slice3/smp_data[122]``), 182.5, 238.7 ps
-     - 141.6, 204.2, 131.9, 219.5 ps
+     - 248.8, 259.7, 255.7, 231.7 ps
+     - 200.4, 222.0, 203.0, 221.5 ps
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - 280 ps
-     - 119.2, 82.3, 222.3, 253.4 ps
-     - 83.7, 53.5, 187.4, 217.7 ps
+     - 132.7, 147.2, 252.5, 264.5 ps (``u_slice3/cfg_wdata[29]``)
+     - 110.3, 101.2, 209.8, 226.3 ps
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - 80, 220, 280 ps
-     - 22.0, 80.3, 225.4 ps
-     - 11.5, 69.4, 145.1 ps
+     - 48.0, 94.3, 160.4 ps
+     - 24.2, 82.6, 98.9 ps
    * - ``grd_valid``, ``grd_source``
      - 30, 25 fF
-     - 7.7, 12.8 fF
-     - 8.1, 12.9 fF
+     - 12.8, 12.8 fF
+     - 13.2, 12.9 fF
    * - ``grd_group``, ``grd_value``, ``cfg_rvalid``
      - 10 fF each
-     - 5.2, 4.0, 4.3 fF
-     - 5.4, 4.1, 4.5 fF
+     - 5.8, 5.3, 3.0 fF
+     - 6.0, 5.4, 3.3 fF
    * - ``cfg_rdata``, ``scan_out``
      - 30 fF each
-     - 24.6, 29.0 fF (``u_slice0/scan_out[1]``)
-     - 24.7, 29.1 fF
-
-On ``route-14``'s final top (149628e, ``make signoff`` from an empty
-build; ``make slice-context`` on its final database and SPEF) every group
-stayed within its budget at SS and FF:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Budget
-     - Worst, SS
-     - Worst, FF
-   * - ``core_clk``, ``core_rst_n``
-     - 30, 150 ps
-     - 19.4, 108.8 ps
-     - 11.9, 86.3 ps
-   * - ``smp_valid``, ``smp_data``, ``smp_time``, ``smp_epoch``
-     - 280 ps
-     - 196.8, 245.9, 209.3, 265.4 ps (``u_slice0/smp_epoch[3]``)
-     - 141.4, 200.4, 155.6, 233.1 ps
-   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - 280 ps
-     - 106.6, 128.6, 241.6, 225.9 ps
-     - 82.6, 86.4, 193.2, 178.3 ps
-   * - ``scan_en``, ``scan_mode``, ``scan_in``
-     - 80, 220, 280 ps
-     - 31.9, 80.8, 172.4 ps
-     - 16.4, 69.9, 107.3 ps
-   * - ``grd_valid``, ``grd_source``
-     - 30, 25 fF
-     - 7.7, 12.5 fF
-     - 8.1, 12.6 fF
-   * - ``grd_group``, ``grd_value``, ``cfg_rvalid``
-     - 10 fF each
-     - 5.2, 3.8, 4.2 fF
-     - 5.5, 4.0, 4.3 fF
-   * - ``cfg_rdata``, ``scan_out``
-     - 30 fF each
-     - 23.8, 23.9 fF (``u_slice2/scan_out[3]``)
-     - 23.9, 23.9 fF
+     - 26.0, 27.5 fF
+     - 26.1, 27.7 fF
 
 In the same run sign-off judged these budgets at both levels: the slice
 signed off (``SIGNOFF PASS``, setup +24.7 ps at SS and hold +4.6 ps at FF
 with each input driven through its budget's load and each output loaded
-with its budget), and the top's electrical check passed at SS, TT and FF
-in both modes against the limits in the slice views. The top itself was
-not signed off in that run (``slack`` and ``ir``), so no release carries
-these budgets yet.
+with its budget), and so did the top (``SIGNOFF PASS``), whose electrical
+check passed at SS, TT and FF in both modes against the limits in the slice
+views.
 
 Slack that sign-off found with these budgets (function mode). Sign-off does
 not report input paths apart from the others, so the setup figure covers
@@ -481,25 +440,25 @@ them together with every internal path.
      - ``cge_slice``
      - Run
    * - setup WNS at SS, every path
-     - +23.2 ps
-     - +30.5 ps
-     - ``route-07``
+     - +15.8 ps
+     - +24.7 ps
+     - ``route-16``
    * - worst output, setup at SS
-     - +70.2 ps (``qm_scale_data[58]``)
-     - +202.9 ps (``scan_out[3]``)
-     - ``route-07``
+     - +59.5 ps (``qm_scale_data[85]``)
+     - +121.3 ps (``scan_out[3]``)
+     - ``route-16``
    * - hold WNS at FF, every path
-     - +4.3 ps
-     - +1.0 ps
-     - ``route-07``
+     - +5.4 ps
+     - +4.6 ps
+     - ``route-16``
    * - worst output, hold at FF
-     - +38.2 ps (``fab_cout_data[225]``)
-     - +38.9 ps (``cfg_rdata[7]``)
-     - ``route-07``
-   * - flat timing, paths into the slices
-     - +89.8 ps setup at SS, +2.3 ps hold at FF
+     - +34.5 ps (``fab_cout_data[160]``)
+     - +53.7 ps (``cfg_rvalid``)
+     - ``route-16``
+   * - flat timing, paths into or out of the slices
+     - +50.7 ps setup at SS, +6.5 ps hold at FF
      -
-     - ``route-07``
+     - ``route-16``
 
 Clocks
 ------
@@ -533,10 +492,10 @@ registers across the boundary between the levels.
      - FF
      - Run
    * - ``core_clk``, mean at the top's registers
-     - 380.5 ps
-     - 282.4 ps
-     - 228.1 ps
-     - ``route-07``
+     - 386.9 ps
+     - 286.5 ps
+     - 230.7 ps
+     - ``route-16``
    * - ``core_clk``, farthest of 1,189 port registers from that mean
        (limit 44.4 ps)
      - 44.2 ps
@@ -555,30 +514,36 @@ registers across the boundary between the levels.
      - 2.2 ps
      - ``route-07``
    * - slices' clock pins, over the four
-     - 160.3 to 178.8 ps
-     - 118.3 to 140.3 ps
-     - 94.6 to 118.7 ps
-     - ``route-07``
+     - 174.2 to 181.9 ps
+     - 128.4 to 139.2 ps
+     - 101.5 to 115.0 ps
+     - ``route-16``
    * - slices' port registers, over the four
-     - 377.4 to 414.9 ps
-     - 277.7 to 312.7 ps
-     - 221.0 to 255.6 ps
-     - ``route-07``
+     - 390.2 to 414.1 ps
+     - 287.3 to 308.6 ps
+     - 227.7 to 250.0 ps
+     - ``route-16``
    * - top's port registers facing the slices
-     - 363.5 to 424.6 ps
-     - 268.5 to 323.5 ps
-     - 216.1 to 268.3 ps
-     - ``route-07``
+     - 393.4 to 414.8 ps
+     - 288.9 to 311.8 ps
+     - 229.7 to 254.6 ps
+     - ``route-16``
+   * - skew of each slice against the top's registers facing it (limit 30
+       ps), slices 0 to 3
+     - 20.6, 18.4, 20.6, 20.6 ps
+     - 14.2, 16.0, 16.8, 20.9 ps
+     - 14.9, 18.4, 20.1, 25.0 ps
+     - ``route-16``
    * - slice alone, mean at its registers from its pin
-     - 219.8 ps
-     - 161.5 ps
-     - 129.0 ps
-     - ``route-07``
+     - 219.0 ps
+     - 160.9 ps
+     - 128.7 ps
+     - ``route-16``
    * - slice alone, all registers from its pin
-     - 186.4 to 254.3 ps
-     - 136.3 to 188.6 ps
-     - 108.4 to 152.5 ps
-     - ``route-07``
+     - 185.4 to 245.3 ps
+     - 135.6 to 182.0 ps
+     - 108.3 to 147.2 ps
+     - ``route-16``
    * - slice alone, farthest of 270 port registers from the mean (limit
        44.4 ps)
      - 18.0 ps
@@ -592,17 +557,14 @@ registers across the boundary between the levels.
      - ``route-07``
    * - top, worst clock slew (limit 60 ps)
      - not measured
-     - 19.3 ps
+     - 46.1 ps
      - not measured
-     - ``route-07``
+     - ``route-16``
    * - slice alone, worst clock slew (limit 60 ps)
      - not measured
-     - 45.3 ps
+     - 43.8 ps
      - not measured
-     - ``route-07``
-
-The skew between the top's and the slices' port registers misses its limit
-(see "What is not signed off").
+     - ``route-16``
 
 The budgets assume that the registers on the far side of each port are
 clocked together with the reference register. The chip's tree must
