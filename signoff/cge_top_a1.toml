@@ -21,9 +21,9 @@ layers = ["M1"]
 # synthesis, repair and the clock tree, and a change to the A0 flow ahead of
 # the global route can rename them: the check then fails on the new names.
 except = ["a1_*", "spare_g*_tie_*",
-  "_00498_", "_00587_", "_00588_", "_00589_", "_00590_", "_00591_", "_02871_", "_05904_",
-  "_06122_", "_06123_", "_06308_", "_06340_", "_06344_", "_06347_", "_06350_", "_06353_",
-  "_10635_", "net6300", "net7717", "clknet_leaf_33_core_clk_regs"]
+  "_00635_", "_00636_", "_00637_", "_00638_", "_00639_", "_02453_", "_02910_", "_06233_",
+  "_06310_", "_06324_", "_06427_", "_06428_", "_06611_", "_06647_", "net6064", "net7904",
+  "_06294_", "_06642_", "_11155_", "clknet_leaf_47_core_clk_regs"]
 reason = "A1 is a metal-only respin built from the spare groups placed in A0. The nets listed gain or lose pins in the ECO and are rerouted, reaching their M1 pins by new V1 vias whose M1 lies inside the pins (eco/a1_vias.tcl); the layer comparison finds M1 equal"
 
 # MODES
