@@ -1013,26 +1013,27 @@ What is not signed off
      - Verdict
      - Run
    * - ``cge_slice``
-     - ``SIGNOFF PASS``, 27 checks passed
-     - ``route-10``
+     - ``SIGNOFF PASS``, 28 checks passed
+     - ``route-16``
    * - ``cge_top``
-     - ``SIGNOFF PASS``, 28 checks passed
-     - ``route-10``
-   * - ``cge_slice_a1``
-     - ``SIGNOFF PASS``, 28 checks passed
-     - ``route-10``
-   * - ``cge_top_a1``
      - ``SIGNOFF PASS``, 29 checks passed
-     - ``route-10``
+     - ``route-16``
+   * - ``cge_slice_a1``
+     - ``SIGNOFF PASS``, 29 checks passed
+     - ``route-16``
+   * - ``cge_top_a1``
+     - ``SIGNOFF PASS``, 30 checks passed
+     - ``route-16``
 
-``route-10`` ran in a clone without the customer's locked files beside it,
-so ``lock`` was not applicable there; the release bars below judged it.
-``make signoff`` ended with ``not passed: targets``. ``make targets``
-failed only on the skew between the top's and the slices' port registers.
-The flat timing, scan shift, four-state, A1 equivalence and layer
-comparison passed.
+``route-16`` ran beside the customer's locked files, and ``lock`` passed
+on every level. ``make targets`` passed every target, the skew between
+the top's and the slices' port registers among them. The flat timing, scan
+shift and four-state passed. On A1 the equivalence, scan shift,
+four-state and layer comparison passed. The release bars
+(``signoff run --release``) have not run on this build; release 1.0
+(``route-10``) is the released block.
 
-The open rows of ``signoff/pending``:
+The open row of ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -1041,102 +1042,25 @@ The open rows of ``signoff/pending``:
      - Figure
      - Limit
      - Run
-   * - ``clock_skew_top_slice``
-     - skew between the top's and the slices' port registers 54.9 ps at
-       SS, 50.8 ps at TT, 49.8 ps at FF, worst against ``u_slice3``. The
-       top's own port registers facing ``u_slice3`` span 54.9 ps at SS
-       (369.7 to 424.6 ps) against the slice's 19.0 ps. Five slice 3
-       flags that legalization puts in the east channel make the tail
-       (``runs/cts-04.rst``)
-     - 30 ps
-     - ``route-07``, ``route-10``
    * - ``cells_lock``
      - the locked ``cells`` figures (44,000 slice, 30,000 top) are twice the
        specification's estimates (22,000 and 15,000). Synthesis gave 23,626
-       and 15,125 cells
+       and 15,615 cells
      -
-     - ``route-07``
+     - ``route-16``
 
 The top's design repair at global route keeps 25% of slew in hand and runs
-a second time after the incremental route. Between ``route-06`` and
-``route-07`` this took the top's slew misses from 24 pins to 8, and the
-copies of the leaf drivers took its worst clock slew at TT from 120.0 ps to
-19.3 ps. The last 8 went to the ``slew_repair`` stage on the routed
-database, which swapped 92 drivers to SLVT cells of the same layout; no
-wire changed and the top's worst slew at SS is 311.7 ps (``route-10``,
-``runs/slew-02.rst``).
+a second time after the incremental route, the ``slew_repair`` stage swaps
+drivers to SLVT cells of the same layout on the routed database, and the
+repair stage after the clock offset stage fixes what remains with new or
+resized cells and a reroute of their nets. In ``route-16`` it buffered
+``u_slice0/core_rst_n`` (160.7 ps against its 150 ps budget, driven by an
+SLVT BUFx4f) and swapped two cells for setup.
 
-One electrical weakness is not judged by sign-off. The slice's Liberty
-views carry no transition limit on their input pins, and their setup and
-hold there are scalars. In ``route-10``, 41 of the top's nets reach a
-slice's input above 320 ps at SS (worst ``u_slice3/smp_epoch[2]``, 485.4
-ps, and 439.3 ps at FF), since each crosses one slice to reach the next.
-Their least setup slack at the slice pins is 274.8 ps at SS and their
-least hold slack 72.5 ps at FF (read on ``route-09``'s databases with the
-stage, the same layout). Our flat timing, which reads the slices' netlists,
-carries the slow edge into the slice and passes; it does not check the
-limit. A trial with the limit written into the views removed these but
-left one slice-driven pin at 330.4 ps and a worse top-to-slice skew
-(``runs/slew-03.rst``).
-
-From cb3d414 the views carry the budgets of "Slice pin budgets" as limits,
-so that the top's repair and sign-off judge these pins, and from eaecfa8 the
-slice is timed with each input budget as sign-off's BUFx4 driving a port
-load (see there); no release has been built with them yet. In
-``route-14`` (149628e, from an empty build) sign-off judged them: the
-slice signed off with the loads, and the top's electrical check passed on
-every slice pin at every corner. That run's top was not signed off, on
-``slack`` and ``ir``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Verdict
-     - Run
-   * - ``cge_slice``
-     - ``SIGNOFF PASS``, 28 checks passed
-     - ``route-14``
-   * - ``cge_top``
-     - ``SIGNOFF FAIL``, 27 passed; output setup -28.1 ps at SS and hold
-       -13.9 ps at FF on slice 3's pins (its clock pin 40 ps late), IR drop
-       2.16% against 2%
-     - ``route-14``
-   * - ``cge_slice_a1``, ``cge_top_a1``
-     - not built: the A1 patches of release 1.0's scripts left new router
-       markers on the new A0s
-     - ``route-14``
-
-The skew between the top's and the slices' port registers in that run
-(``make targets``, final extraction), ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``u_slice0``
-     - ``u_slice1``
-     - ``u_slice2``
-     - ``u_slice3``
-   * - SS
-     - 25.3
-     - 36.3
-     - 19.1
-     - 82.5
-   * - TT
-     - 27.1
-     - 28.0
-     - 16.5
-     - 73.0
-   * - FF
-     - 30.4
-     - 25.1
-     - 20.7
-     - 71.2
-
-Release 1.0 (the table above) stays the released block until these close;
-``runs/route-14-arrivals.txt`` gives both runs' arrivals (minimum, 5%,
-50%, 95%, maximum) for each slice and corner.
+The slices' views carry the budgets of "Slice pin budgets" as limits, so
+the top's repairs and sign-off's electrical check judge every slice pin
+(none over at any corner in ``route-16``), and the slice is timed with each
+input budget as sign-off's BUFx4 driving a port load.
 
 Sign-off's checks also have limits of coverage that the chip team should
 know:
@@ -1167,6 +1091,6 @@ know:
      - ``route-07``
 
 Sign-off's release bars (``signoff run --release``) ran on all four
-levels in ``route-10``: ``cge_slice`` SIGNOFF PASS (29 passed),
-``cge_top`` SIGNOFF PASS (30 passed), ``cge_slice_a1`` SIGNOFF PASS (30
-passed) and ``cge_top_a1`` SIGNOFF PASS (31 passed).
+levels of release 1.0 in ``route-10``: ``cge_slice`` SIGNOFF PASS (29
+passed), ``cge_top`` SIGNOFF PASS (30 passed), ``cge_slice_a1`` SIGNOFF
+PASS (30 passed) and ``cge_top_a1`` SIGNOFF PASS (31 passed).

@@ -50,6 +50,12 @@ source content):
      - ``make -j2 signoff``
      - from 01:44: the repair stage, the top's final stage and GDS, then
        everything after them (below)
+   * - 2d231ac
+     - ``signoff run signoff/cge_top_a1.toml -j 8 --record``, ``make
+       handoff HANDOFF_A1=1``
+     - 03:29 to 03:56: the A1 top's sign-off alone, with its
+       ``frozen.except`` list rebuilt for the new top, and the hand-off
+       manifests (below)
 
 Top layout
 ----------
@@ -138,3 +144,53 @@ Our checks
   slice pin group within its budget at SS and FF; the worst input
   264.5 ps of 280 (``u_slice3/cfg_wdata[29]``) and the worst output load
   27.5 fF of 30 (``u_slice2/scan_out[2]``) at SS.
+
+A1
+--
+
+Built by make from the A0 databases above, at f65cbe4's scripts with the
+same-net markers of 46bedee:
+
+- Slice: 16 spare cells, 94 V1 vias all inside their pins; the patch
+  route ended in round 1 with no new marker. Its square check, and the
+  router check after the splice (14 markers before, 18 after), found 4
+  same-net markers, listed and not counted: ``Metal Spacing`` and three
+  ``Lef58EolKeepOut`` on M3 at (79.812, 26.861) um, all naming
+  ``u_gradient.round_stale_q`` alone, the pattern of ``runs/a1-05.rst``
+  (two of its vias whose M3 its own wire joins).
+- Top: 20 spare cells and the spare flop ``spare_g51_sdfhx1`` (on
+  ``clknet_leaf_47_core_clk_regs``, scan chain 1), 52 nets rerouted. Round
+  1 found a ``Corner Spacing`` on M3 between ``a1_pair_differs_1`` and
+  ``net7610`` (two nets, counted), and a ``Short`` and an end-of-line
+  marker on M1 naming ``_06611_`` alone at a V1 via whose M1 lies inside
+  the A pin of ``spare_g52_nor2x1`` (every shape there belongs to
+  ``_06611_``; listed and not counted). Round 2 routed ``a1_pair_differs_1``
+  with no marker. 250 V1 vias inside their pins; the router check after
+  the splice found 59 markers before and 59 after, none new.
+- ``SIGNOFF PASS cge_slice_a1: 29 passed``.
+- ``cge_top_a1`` failed ``frozen`` alone (29 passed): its ``frozen.except``
+  still named the A0 nets of the earlier top. The list was rebuilt from
+  the nets whose V1 vias or M1 patches differ between sign-off's A0 and A1
+  DEFs (2d231ac), and ``signoff run signoff/cge_top_a1.toml -j 8
+  --record`` ran again on the same build: ``SIGNOFF PASS cge_top_a1: 30
+  passed; not applicable: antenna, rebuilt, faults, record`` (setup +15.8
+  ps at SS, hold +5.4 ps at FF, IR drop 1.70%). ``make signoff`` had ended
+  with ``not passed: cge_top_a1 handoff`` (the hand-off found no report
+  while that run was writing it); ``make handoff HANDOFF_A1=1`` after it
+  collected all four levels, each with sign-off verdict PASS.
+- ``check-a1-equiv``: 13,082 points of the slice and 12,337 of the top
+  compared, none differ or unproven.
+- Scan shift and four-state passed on both A1 levels, and the layer
+  comparison found every layer below M2 equal to A0 on both.
+
+What it decided
+---------------
+
+- The mends hold at the ports of both revisions and the top closes with
+  them: all four levels ``SIGNOFF PASS`` on one build, and every target of
+  ``make targets`` met, the top-to-slice skew among them for the first
+  time.
+- A miss left on the routed top is fixed by the repair stage and its
+  reroute, not by a new layout.
+- The A1 top's ``frozen.except`` list must be rebuilt whenever the A0 top
+  is laid out again, as its comment says.

@@ -4,68 +4,68 @@ cge_slice,bench_gradient_latency,15
 cge_slice,bench_one_bank_rate,0.5
 cge_slice,bench_scale_rate,0.25
 cge_slice,bench_spread_rate,1
-cge_slice,cell_area_um2,3937.33
+cge_slice,cell_area_um2,3913.37
 cge_slice,core_area_um2,7747.52
 cge_slice,die_area_um2,8132.43
 cge_slice,excepted_endpoints,0
 cge_slice,exceptions,1
-cge_slice,hold_slack_ns,0.000988
+cge_slice,hold_slack_ns,0.004574
 cge_slice,period_ns,0.8888
-cge_slice,power_mw,28.5086
-cge_slice,setup_slack_ns,0.030468
+cge_slice,power_mw,28.5437
+cge_slice,setup_slack_ns,0.024703
 cge_slice,synth_cells,23626
 cge_slice,timed_endpoints,17766
-cge_slice,wire_length_um,134776
+cge_slice,wire_length_um,134375
 cge_slice_a1,bench_cycles,4788
 cge_slice_a1,bench_gradient_latency,15
 cge_slice_a1,bench_one_bank_rate,0.5
 cge_slice_a1,bench_scale_rate,0.25
 cge_slice_a1,bench_spread_rate,1
-cge_slice_a1,cell_area_um2,3937.33
+cge_slice_a1,cell_area_um2,3913.37
 cge_slice_a1,core_area_um2,7747.52
 cge_slice_a1,die_area_um2,8132.43
 cge_slice_a1,excepted_endpoints,0
 cge_slice_a1,exceptions,1
-cge_slice_a1,hold_slack_ns,0.000986
+cge_slice_a1,hold_slack_ns,0.004574
 cge_slice_a1,period_ns,0.8888
-cge_slice_a1,power_mw,28.512
-cge_slice_a1,setup_slack_ns,0.030468
+cge_slice_a1,power_mw,28.5474
+cge_slice_a1,setup_slack_ns,0.024691
 cge_slice_a1,synth_cells,23806
 cge_slice_a1,timed_endpoints,17766
-cge_slice_a1,wire_length_um,134927
+cge_slice_a1,wire_length_um,134527
 cge_top,bench_cycles,4788
 cge_top,bench_gradient_latency,15
 cge_top,bench_one_bank_rate,0.5
 cge_top,bench_scale_rate,0.25
 cge_top,bench_spread_rate,1
-cge_top,cell_area_um2,3193.37
+cge_top,cell_area_um2,3240.33
 cge_top,core_area_um2,41589.8
 cge_top,die_area_um2,42783
-cge_top,excepted_endpoints,1266
+cge_top,excepted_endpoints,1210
 cge_top,exceptions,7
-cge_top,hold_slack_ns,0.004306
+cge_top,hold_slack_ns,0.005398
 cge_top,max_delays_ns,10.8888
 cge_top,period_ns,0.8888
-cge_top,power_mw,195.307
-cge_top,setup_slack_ns,0.023186
-cge_top,synth_cells,15125
-cge_top,timed_endpoints,17764
-cge_top,wire_length_um,266428
+cge_top,power_mw,196.144
+cge_top,setup_slack_ns,0.015794
+cge_top,synth_cells,15615
+cge_top,timed_endpoints,17900
+cge_top,wire_length_um,268514
 cge_top_a1,bench_cycles,4788
 cge_top_a1,bench_gradient_latency,15
 cge_top_a1,bench_one_bank_rate,0.5
 cge_top_a1,bench_scale_rate,0.25
 cge_top_a1,bench_spread_rate,1
-cge_top_a1,cell_area_um2,3193.37
+cge_top_a1,cell_area_um2,3240.33
 cge_top_a1,core_area_um2,41589.8
 cge_top_a1,die_area_um2,42783
-cge_top_a1,excepted_endpoints,1268
+cge_top_a1,excepted_endpoints,1212
 cge_top_a1,exceptions,7
-cge_top_a1,hold_slack_ns,0.004289
+cge_top_a1,hold_slack_ns,0.005398
 cge_top_a1,max_delays_ns,10.8888
 cge_top_a1,period_ns,0.8888
-cge_top_a1,power_mw,195.303
-cge_top_a1,setup_slack_ns,0.017093
-cge_top_a1,synth_cells,15296
-cge_top_a1,timed_endpoints,17768
-cge_top_a1,wire_length_um,267044
+cge_top_a1,power_mw,196.134
+cge_top_a1,setup_slack_ns,0.015791
+cge_top_a1,synth_cells,15770
+cge_top_a1,timed_endpoints,17904
+cge_top_a1,wire_length_um,268932
