@@ -417,8 +417,9 @@ slice 2, slice 3, with channels of at most 10 um between them.
   registers and configuration along the north. Credit buffers toward the
   south, scale buffers toward the north, pins toward their logic. The scale
   lanes spread over both halves, so that neither half starts above about 60%.
-  The centre is sized for 53% at synthesis, because the south half carries
-  more of the registers than the north.
+  The centre was sized for 53% at RTL freeze, because the south half
+  carries more of the registers than the north, and keeps that width. The
+  current top fills it to 54.2% at floorplan (``runs/route-16.rst``).
 - Top signals run over the slices on M6 (east-west) and M7. Slices 0 and 3 are
   about 110 um from the centre, which one cycle covers with repeaters in the
   channels.
