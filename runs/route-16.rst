@@ -194,3 +194,13 @@ What it decided
   reroute, not by a new layout.
 - The A1 top's ``frozen.except`` list must be rebuilt whenever the A0 top
   is laid out again, as its comment says.
+
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release -j 3 --out build/release/LEVEL``
+for the four levels side by side at f79ed7c, from 03:57: ``SIGNOFF PASS
+cge_slice: 29 passed`` and ``SIGNOFF PASS cge_slice_a1: 30 passed``. The two
+top levels had passed every check that had ended, through ``gatesim``, when
+they were stopped at 04:37 with ``mutants``, ``drc``, ``levels`` and
+``goals`` unfinished. Release 1.1 is not made.
