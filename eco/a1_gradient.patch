@@ -36,7 +36,7 @@ diff -ruN a/tb/cge_model_pkg.sv b/tb/cge_model_pkg.sv
 diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
 --- a/tb/cge_tb.sv
 +++ b/tb/cge_tb.sv
-@@ -366,9 +366,12 @@
+@@ -406,9 +406,12 @@
      check_value("epoch change stale", result.stale, 0);
  
      // Three epochs later: stale, F' = 1454, d = 90 - 112, m = 20, e = 4, h = 160, r = 409
@@ -50,7 +50,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      check_value("stale count", probe.stale_count[0], 1);
  
      // m = 1: r = 511, d = -1 gives -64, d = 5 saturates
-@@ -2057,9 +2060,11 @@
+@@ -2291,9 +2294,11 @@
    endtask
  
    // EVERY REGISTER READ IN THE FIRST CYCLE AFTER INIT
@@ -63,7 +63,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      config_write(0, ADDR_SCALE, 32'(random32() | 32'h0001_0000));
      config_write(1 + random_below(4), ADDR_FILTER, 32'h0000_0A05);
      config_write(1 + random_below(4), ADDR_MAX_DELAY, 32'd77);
-@@ -2082,6 +2087,8 @@
+@@ -2316,6 +2321,8 @@
        if (index % 4 == 0) random_word_beat();
        tick();
      end
@@ -72,7 +72,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
    endtask
  
    task automatic run_init_read();
-@@ -2478,6 +2485,109 @@
+@@ -2847,6 +2854,109 @@
      idle(120);
    endtask
  
@@ -182,17 +182,17 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
    // MAIN
  
    initial begin
-@@ -2576,7 +2686,8 @@
-     else if (test_name == "stale") cycle_limit = 42000;
+@@ -2955,7 +3065,8 @@
      else if (test_name == "init_read") cycle_limit = 16000;
      else if (test_name == "pairs") cycle_limit = 9000;
+     else if (test_name == "config_credit") cycle_limit = 7000;
 -    else cycle_limit = 6000;
-+    else if (test_name inside {"registers", "pointer", "scale", "config_credit"}) cycle_limit = 6000;
++    else if (test_name inside {"registers", "pointer", "scale"}) cycle_limit = 6000;
 +    else cycle_limit = 11000;
  
      case (test_name)
        "workload":      run_workload();
-@@ -2590,7 +2701,7 @@
+@@ -2969,7 +3080,7 @@
        "config_credit": run_config_credit();
        "pairs":         run_pairs();
        "resets":        run_resets();

@@ -181,6 +181,9 @@ module cge_tb;
     scale_data_now   = qm_scale_data;
     tod_now          = tod_time;
     local_now        = extend_stamp(stamp_now, tod_now);
+    if (!tod_rst_n && !tod_low_before) tod_fall_cycle = cycle;
+    if (tod_rst_n && tod_low_before) tod_release_cycle = cycle;
+    tod_low_before = !tod_rst_n;
   endfunction
 
   // RESET PHASES
@@ -191,6 +194,9 @@ module cge_tb;
   longint assert_cycle;    // cycle in which core_rst_n fell, 0 at power-up
   bit     power_up;        // reset held since power-up, with no traffic before it
   longint release_cycle;
+  bit     tod_low_before;  // tod_rst_n seen low in the previous cycle
+  longint tod_fall_cycle;
+  longint tod_release_cycle;
   longint run_cycle;
   int     init_cycles_seen;
 
@@ -830,7 +836,17 @@ module cge_tb;
         if (delta > 1) fail($sformatf("local time jumped by %0d ns under the ToD reset", delta));
       end
     end else begin
+      // A tod_rst_n that fell at least 16 ns before the core's release has
+      // taken req low through the ToD reset synchronizer, and the handshake
+      // that the core discards is then the first one after the ToD release.
+      // Its sample is taken at least one tod_clk cycle after the pin rises,
+      // and the next at least six tod_clk cycles after that, so local time
+      // is valid no sooner than 28 ns after the ToD release.
       stamp_valid_delay = cycle - release_cycle;
+      if (tod_fall_cycle <= release_cycle - longint'(16.0 / plusarg_period()) &&
+          cycle - tod_release_cycle < longint'(28.0 / plusarg_period()))
+        fail($sformatf("fab_stamp_valid rose %0d cycles after tod_rst_n, within the first ToD handshake after the resets",
+                       cycle - tod_release_cycle));
     end
     stamp_seen = 1;
     stamp_previous = stamp_now;
@@ -2369,10 +2385,43 @@ module cge_tb;
     wait_responses_with_credits();
     ready_trials();
     own_device_slots();
+    reset_held_response();
     credit_queue.delete();
     wait_responses();
     drain_and_sweep();
     finish_checks();
+  endtask
+
+  // CORE RESET AGAINST A HELD RESPONSE
+  // A read at the pins in cycle I, against a credit in every cycle, is held
+  // from I+8 until its idle slot I+11 (see ready_trials). Nine trials lower
+  // core_rst_n in I+5 to I+13, for five cycles, so that the reset reaches the
+  // top's registers before, while and after the response is held. The
+  // response is lost with the reset, or leaves in the first cycles of the
+  // reset. After init, with no request made, no response may leave and
+  // qm_credit_ready may not fall, both against saturating credits and with
+  // every slot idle. A read then shows that responses run again.
+  task automatic reset_held_response();
+    for (int lead = 5; lead <= 13; lead++) begin
+      bit saturate = lead % 2 == 1;
+      wait_responses_with_credits();
+      for (int index = 0; index < lead; index++) begin
+        while (credit_queue.size() < 2) credit(random_below(64));
+        if (index == 0 && !stage_config(0, 0, ADDR_ID, '0)) fail("read not sent");
+        tick();
+      end
+      core_assert();
+      idle(5);
+      core_release();
+      wait_run();
+      for (int index = 0; index < 40; index++) begin
+        if (saturate) while (credit_queue.size() < 2) credit(random_below(64));
+        tick();
+      end
+      if (!stage_config(0, 0, ADDR_ID, '0)) fail("read after the reset not sent");
+      tick();
+      wait_responses_with_credits();
+    end
   endtask
 
   // ONE LOW CYCLE FOR EACH HELD RESPONSE
@@ -2695,9 +2744,34 @@ module cge_tb;
         fail($sformatf("local time did not return to time of day after the ToD reset (%0d ns, was %0d ns)",
                        offset_after, offset_before));
     end
+    core_before_tod();
     sample_pace();
     drain_and_sweep();
     finish_checks();
+  endtask
+
+  // CORE RELEASED BEFORE THE TOD RESET
+  // Both resets fall together and core_rst_n rises 24 cycles later, once the
+  // ToD reset has taken req low. No handshake is in flight when the core
+  // leaves reset, and the first one after the ToD release must still be
+  // discarded (see check_time_base). The ToD release comes during init and
+  // after it.
+  task automatic core_before_tod();
+    int gap [4] = '{10, 40, 150, 200};
+    for (int round = 0; round < 4; round++) begin
+      traffic_burst(50, 6);
+      core_assert();
+      tod_rst_n = 1'b0;
+      traffic_burst(24, 6);
+      core_release();
+      for (int index = 0; index < gap[round]; index++) traffic_burst(1, 6);
+      tod_rst_n = 1'b1;
+      time_grace_until = cycle + 100;
+      wait_run();
+      $display("INFO core_rst_n rose %0d cycles before tod_rst_n: local time valid %0d cycles after tod_rst_n rose",
+               gap[round], release_cycle + stamp_valid_delay - tod_release_cycle);
+      traffic_burst(100, 6);
+    end
   endtask
 
   // TOD SAMPLE PACE AND SLEW
@@ -2850,6 +2924,9 @@ module cge_tb;
     stamp_previous = 0;
     time_grace_until = 0;
     stamp_valid_delay = -1;
+    tod_low_before = 0;
+    tod_fall_cycle = 0;
+    tod_release_cycle = 0;
     stamp_jumps = 0;
     stamp_holds = 0;
     stamp_late_reported = 0;
@@ -2877,6 +2954,7 @@ module cge_tb;
     else if (test_name == "stale") cycle_limit = 42000;
     else if (test_name == "init_read") cycle_limit = 16000;
     else if (test_name == "pairs") cycle_limit = 9000;
+    else if (test_name == "config_credit") cycle_limit = 7000;
     else cycle_limit = 6000;
 
     case (test_name)
