@@ -74,7 +74,9 @@ First review
        with a range check, and the divisor is at least 1.
      - ``core_reset`` (long core reset in mid-traffic, accesses in the first
        cycle after it and after init, stamps across the wrap, delays out of
-       range)
+       range); every run at power-up and ``resets`` with ``core_rst_n``
+       released before ``tod_rst_n`` (``fab_stamp_valid`` no sooner than
+       the second handshake after the ToD release)
    * - R7
      - high
      - Configuration registers behind clock gates enabled by their write
@@ -99,7 +101,7 @@ First review
        cycles takes it low for one cycle, and four requests can be
        outstanding.
      - ``config_credit`` (reads every four cycles against a credit in every
-       cycle)
+       cycle, and core resets while a response is held)
    * - R10
      - high
      - An 8x8 multiply is about 800 ps at SS, over the cycle less

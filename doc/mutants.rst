@@ -319,6 +319,82 @@ A queue stamp that only ever compares young heads:
   queue (at most eight), they leave at one every two cycles. With at most
   31 older samples that is at most about 31 + 8 + 3 = 42 cycles.
 
+Faults that CI did not catch
+----------------------------
+
+Two one-line faults passed every check of CI at ``d1e07b7``, though both
+show at the ports of ``cge_top``. Neither is among the mutants of the
+seed-1 draw of ``cge_top`` in CI. The bench now catches each, and the RTL
+is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What the ports show
+     - Check that catches it
+   * - ``cge_config.sv`` line 317: the reset of ``ready_count_q`` removed
+     - a core reset that reaches the top while a response is held leaves
+       ``ready_count_q`` at one. A response beat leaves during init, and the
+       first read after the reset is answered with device 0 and an all-zero
+       field
+     - ``reset_held_response`` in ``config_credit``
+   * - ``cge_time_base.sv`` line 62: ``if (take)`` inverted, so ``seen_q``
+       is set in the first cycle after reset without a handshake
+     - when no handshake is in flight at the core's release, local time
+       loads from the first handshake after it instead of the second, and
+       ``fab_stamp_valid`` rises one handshake early
+     - first rise of ``fab_stamp_valid`` in ``check_time_base`` (every run,
+       at power-up), and ``core_before_tod`` in ``resets``
+
+The new checks are these:
+
+- Core reset against a held response (``reset_held_response``). Against a
+  credit in every cycle, a read at the pins in cycle I is held from I+8
+  until its idle slot in I+11. In nine trials ``core_rst_n`` falls in I+5
+  to I+13 for five cycles, so that the synchronized reset reaches the top
+  before, while and after the response is held. After init the bench runs
+  40 cycles with no request, against saturating credits in odd trials and
+  with every slot idle in even ones, and then one read. A beat during init,
+  a response in a slot with none due, ``qm_credit_ready`` low with no
+  response waiting two cycles, or a wrong answer to the read fails. With
+  the fault, three of the nine trials failed, each with a beat during init
+  and a wrong answer to the read after it.
+- First handshake after the ToD reset (``check_time_base``). A
+  ``tod_rst_n`` that fell at least 16 ns before the core's release has
+  taken ``req`` low through the ToD reset synchronizer. The first sample
+  after the ToD release is then taken at least one ``tod_clk`` cycle after
+  the pin rises, and the core discards the handshake that carries it. The
+  next sample comes at least six ``tod_clk`` cycles later, so
+  ``fab_stamp_valid`` may rise no sooner than 28 ns (32 cycles) after
+  ``tod_rst_n`` rises, counted from the first cycle whose check samples
+  ``tod_rst_n`` high. At
+  power-up the bench releases ``tod_rst_n`` three cycles before
+  ``core_rst_n``, so every run checks this once. ``core_before_tod`` in
+  ``resets`` also lowers both resets together, raises ``core_rst_n`` 24
+  cycles later and ``tod_rst_n`` 10, 40, 150 and 200 cycles after that.
+  Without the fault local time became valid 40 to 44 cycles after
+  ``tod_rst_n`` rose in those four rounds, and 40 after it at power-up;
+  with the fault, 13 cycles after it at power-up in all eleven runs, each
+  of which failed.
+
+Each check was seen to fail with its fault on and to pass without it, in
+the bench built by Verilator as ``signoff`` builds it, on a copy of the RTL
+with the one line changed. The A1 patches were written again against the
+new bench. Their bench lines are unchanged, except that the A1 bench's
+watchdog now lists ``config_credit`` at 7,000 cycles, as the A0 bench does.
+
+The time-base check is weaker than the rule it stands for. After a core
+reset alone the ToD side keeps running, and the ports do not show where
+its handshake stands at the release. The fault then only makes
+``fab_stamp_valid`` rise one handshake sooner, and the bench has no bound
+that tells the two apart: with the RTL as it is, local time became valid
+12 cycles after the release of a five-cycle core reset in
+``reset_held_response``. By our reading of the RTL, the handshake that the
+core saw at its release had then begun before the reset, and the ToD side
+had already seen its ``ack``. So the fault is caught only where the ToD
+reset has acted before the core's release.
+
 Open
 ----
 
