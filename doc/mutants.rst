@@ -360,17 +360,15 @@ The new checks are these:
   response waiting two cycles, or a wrong answer to the read fails. With
   the fault, three of the nine trials failed, each with a beat during init
   and a wrong answer to the read after it.
-- First handshake after the ToD reset (``check_time_base``). A
-  ``tod_rst_n`` that fell at least 16 ns before the core's release has
-  taken ``req`` low through the ToD reset synchronizer. The first sample
-  after the ToD release is then taken at least one ``tod_clk`` cycle after
-  the pin rises, and the core discards the handshake that carries it. The
-  next sample comes at least six ``tod_clk`` cycles later, so
+- First handshake after the ToD reset (``check_time_base``). Where
+  ``tod_rst_n`` fell at least 16 ns before the core's release,
   ``fab_stamp_valid`` may rise no sooner than 28 ns (32 cycles) after
   ``tod_rst_n`` rises, counted from the first cycle whose check samples
-  ``tod_rst_n`` high. At
-  power-up the bench releases ``tod_rst_n`` three cycles before
-  ``core_rst_n``, so every run checks this once. ``core_before_tod`` in
+  ``tod_rst_n`` high. The plan's time base section gives the reason, both
+  where the two resets were low together and where the ToD reset was over
+  before the core reset began. At power-up the bench releases
+  ``tod_rst_n`` three cycles before ``core_rst_n``, so every run checks
+  this once. ``core_before_tod`` in
   ``resets`` also lowers both resets together, raises ``core_rst_n`` 24
   cycles later and ``tod_rst_n`` 10, 40, 150 and 200 cycles after that.
   Without the fault local time became valid 40 to 44 cycles after

@@ -836,12 +836,11 @@ module cge_tb;
         if (delta > 1) fail($sformatf("local time jumped by %0d ns under the ToD reset", delta));
       end
     end else begin
-      // A tod_rst_n that fell at least 16 ns before the core's release has
-      // taken req low through the ToD reset synchronizer, and the handshake
-      // that the core discards is then the first one after the ToD release.
-      // Its sample is taken at least one tod_clk cycle after the pin rises,
-      // and the next at least six tod_clk cycles after that, so local time
-      // is valid no sooner than 28 ns after the ToD release.
+      // Where tod_rst_n fell at least 16 ns before the core's release,
+      // local time is valid no sooner than 28 ns after the ToD release.
+      // The plan's time base section gives the reason, both where the two
+      // resets were low together and where the ToD reset was over before
+      // the core reset began.
       stamp_valid_delay = cycle - release_cycle;
       if (tod_fall_cycle <= release_cycle - longint'(16.0 / plusarg_period()) &&
           cycle - tod_release_cycle < longint'(28.0 / plusarg_period()))
