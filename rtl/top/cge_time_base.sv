@@ -88,14 +88,18 @@ module cge_time_base (
     logic [3:0]  phase_q;
     logic        skip_q;
     logic        advance;
+    logic [47:0] difference;
     logic        ahead;
     logic        behind;
     logic        skip;
     logic        jump;
 
     assign advance = phase_q != 4'd8;
-    assign ahead   = target_q > local_q;
-    assign behind  = target_q < local_q;
+    // The time of day wraps at 2^48 ns, so the target is judged against local
+    // time by the sign of their 48-bit difference, not as unsigned numbers.
+    assign difference = target_q - local_q;
+    assign ahead      = !difference[47] && (difference != '0);
+    assign behind     = difference[47];
     assign jump    = apply_q && (!valid_q || ahead);
 
     // A target behind local time skips the next advance instead of stepping back
