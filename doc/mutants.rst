@@ -166,7 +166,7 @@ Survivors that ports show
      - What the ports show
      - Check that catches it
    * - top seed 2 no. 17, top seed 3 no. 96
-     - ``cge_time_base.sv`` lines 112 and 105: ``skip_q`` is never set
+     - ``cge_time_base.sv`` lines 116 and 109: ``skip_q`` is never set
        (``!jump`` inverted, or its reset mux held at 0)
      - a sample behind local time that is applied in the cycle without an
        advance skips nothing, so local time slews back slower
@@ -360,16 +360,16 @@ The new checks are these:
   response waiting two cycles, or a wrong answer to the read fails. With
   the fault, three of the nine trials failed, each with a beat during init
   and a wrong answer to the read after it.
-- First handshake after the ToD reset (``check_time_base``). Where
-  ``tod_rst_n`` fell at least 16 ns before the core's release,
-  ``fab_stamp_valid`` may rise no sooner than 28 ns (32 cycles) after
-  ``tod_rst_n`` rises, counted from the first cycle whose check samples
-  ``tod_rst_n`` high. The plan's time base section gives the reason, both
-  where the two resets were low together and where the ToD reset was over
-  before the core reset began. At power-up the bench releases
-  ``tod_rst_n`` three cycles before ``core_rst_n``, so every run checks
-  this once. ``core_before_tod`` in
-  ``resets`` also lowers both resets together, raises ``core_rst_n`` 24
+- First handshake after the ToD reset (``check_time_base``). Where both
+  resets were low together and ``tod_rst_n`` fell at least 16 ns before
+  the core's release, ``fab_stamp_valid`` may rise no sooner than 28 ns
+  (32 cycles) after ``tod_rst_n`` rises, counted from the first cycle whose
+  check samples ``tod_rst_n`` high (the plan's time base section). The
+  bench takes the resets as low together where ``tod_rst_n`` is first seen
+  high after the cycle in which ``core_rst_n`` fell. A ToD reset that was
+  over before the core reset began is not bounded. At power-up the bench
+  releases ``tod_rst_n`` three cycles before ``core_rst_n``, so every run
+  checks this once. ``core_before_tod`` in ``resets`` also lowers both resets together, raises ``core_rst_n`` 24
   cycles later and ``tod_rst_n`` 10, 40, 150 and 200 cycles after that.
   Without the fault local time became valid 40 to 44 cycles after
   ``tod_rst_n`` rose in those four rounds, and 40 after it at power-up;

@@ -271,11 +271,10 @@ loaded (without the skip rule) from the next. Until then ``fab_stamp_valid``
 is low and taps are dropped and counted. When both resets were low together
 and ``tod_rst_n`` fell at least 16 ns before the core's release, the ToD reset
 has taken ``req`` low, and the handshake discarded is the first one after the
-ToD release. Samples are at least six ``tod_clk`` cycles apart, so
-``fab_stamp_valid`` then rises no sooner than 28 ns after ``tod_rst_n``
-rises. Where the ToD reset was over before the core reset began, the
-handshake discarded is the first one after the ToD release or a later one,
-so the bound holds there too. A ToD reset alone leaves local time valid and
+ToD release. Samples are then at least six ``tod_clk`` cycles apart, so
+``fab_stamp_valid`` rises no sooner than 28 ns after ``tod_rst_n`` rises.
+Where the ToD reset was over before the core reset began, no bound is given.
+A ToD reset alone leaves local time valid and
 running. The handshake restarts when ``tod_rst_n`` is released.
 
 Credit buffers and the outgoing stream

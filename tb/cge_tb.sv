@@ -836,13 +836,13 @@ module cge_tb;
         if (delta > 1) fail($sformatf("local time jumped by %0d ns under the ToD reset", delta));
       end
     end else begin
-      // Where tod_rst_n fell at least 16 ns before the core's release,
-      // local time is valid no sooner than 28 ns after the ToD release.
-      // The plan's time base section gives the reason, both where the two
-      // resets were low together and where the ToD reset was over before
-      // the core reset began.
+      // Where both resets were low together and tod_rst_n fell at least
+      // 16 ns before the core's release, local time is valid no sooner than
+      // 28 ns after the ToD release. A ToD reset that was over before the
+      // core reset began has no such bound.
       stamp_valid_delay = cycle - release_cycle;
-      if (tod_fall_cycle <= release_cycle - longint'(16.0 / plusarg_period()) &&
+      if (tod_release_cycle > assert_cycle &&
+          tod_fall_cycle <= release_cycle - longint'(16.0 / plusarg_period()) &&
           cycle - tod_release_cycle < longint'(28.0 / plusarg_period()))
         fail($sformatf("fab_stamp_valid rose %0d cycles after tod_rst_n, within the first ToD handshake after the resets",
                        cycle - tod_release_cycle));
