@@ -18,7 +18,8 @@ A1_SCRIPTS     = eco/a1_patch.tcl flow/scripts/open.tcl
 A1_WIRE_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/eco_splice.tcl flow/scripts/eco_wires.tcl
 A1_ROUTE_SCRIPTS = eco/a1_route.tcl eco/a1_geometry.tcl $(A1_WIRE_SCRIPTS)
 
-.PHONY: a1 a1-slice a1-top check-a1-equiv check-a1-eco-wires check-a1-compare-negative check-a1-markers
+.PHONY: a1 a1-slice a1-top check-a1-equiv check-a1-eco-wires check-a1-compare-negative check-a1-markers \
+  a1-frozen-nets
 
 a1: a1-slice a1-top
 a1-slice: $(A1_SLICE_DIR)/final.gds $(A1_SLICE_VIEWS) $(A1_SLICE_DIR)/timing.done $(A1_SLICE_DIR)/eco/drc_after.rpt
@@ -170,6 +171,20 @@ check-a1-eco-wires: $(A1_SLICE_DIR)/final.odb $(A1_TOP_DIR)/final.odb
 	  $(ECO_PYTHON) tests/eco_wires/compare_def.py --lef $(ECO_TECH_LEF) --nets $$level/eco/rerouted.nets \
 	    --nets $$level/eco/removed.nets $$level/eco/before.def $$level/final.def || exit 1; \
 	done
+
+# FROZEN NETS
+# The A0 top's net names come from synthesis, repair and the clock tree, so
+# frozen.except of signoff/cge_top_a1.toml is written again from this list
+# after every new layout of the top. It names each net whose M1 or V1 shapes
+# differ between A0 and A1, other than the ECO's own and the spares' ties.
+a1-frozen-nets: $(A1_TOP_DIR)/final.odb
+	$(ECO_PYTHON) tests/eco_wires/compare_def.py --lef $(ECO_TECH_LEF) --frozen-layers M1,V1 \
+	  $(A1_TOP_DIR)/eco/before.def $(A1_TOP_DIR)/final.def > $(A1_TOP_DIR)/eco/frozen_compare.txt; \
+	  [ $$? -le 1 ] && grep -q '^nets changed on frozen layers' $(A1_TOP_DIR)/eco/frozen_compare.txt \
+	  || { tail -n 5 $(A1_TOP_DIR)/eco/frozen_compare.txt; exit 1; }
+	awk '$$1 == "FROZEN" {print $$2}' $(A1_TOP_DIR)/eco/frozen_compare.txt \
+	  | grep -v -e '^a1_' -e '^spare_g.*_tie_' | sort > $(A1_TOP_DIR)/eco/frozen_nets.txt
+	cat $(A1_TOP_DIR)/eco/frozen_nets.txt
 
 # PARASITICS AND TIMING
 # The slow session extracts final.spef, which the A1 slice's views read
