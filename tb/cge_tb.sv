@@ -153,14 +153,15 @@ module cge_tb;
   logic [5:0]   scale_device_now;
   logic [255:0] scale_data_now;
   logic [47:0]  tod_now;
+  longint       tod_extended;    // time of day counted on past its 48-bit wrap
   longint       local_now;
 
-  function automatic longint extend_stamp(logic [31:0] stamp, logic [47:0] reference);
+  function automatic longint extend_stamp(logic [31:0] stamp, longint reference);
     longint best = 0;
     longint best_distance = -1;
     for (int step = -1; step <= 1; step++) begin
-      longint candidate = ((longint'(reference[47:32]) + step) << 32) | longint'(stamp);
-      longint distance  = candidate - longint'(reference);
+      longint candidate = (((reference >>> 32) + step) << 32) | longint'(stamp);
+      longint distance  = candidate - reference;
       if (distance < 0) distance = -distance;
       if (best_distance < 0 || distance < best_distance) begin
         best = candidate;
@@ -179,8 +180,9 @@ module cge_tb;
     scale_valid_now  = qm_scale_valid;
     scale_device_now = qm_scale_device;
     scale_data_now   = qm_scale_data;
+    tod_extended    += longint'($signed(tod_time - tod_now));
     tod_now          = tod_time;
-    local_now        = extend_stamp(stamp_now, tod_now);
+    local_now        = extend_stamp(stamp_now, tod_extended);
     if (!tod_rst_n && !tod_low_before) tod_fall_cycle = cycle;
     if (tod_rst_n && tod_low_before) tod_release_cycle = cycle;
     tod_low_before = !tod_rst_n;
@@ -849,7 +851,7 @@ module cge_tb;
     end
     stamp_seen = 1;
     stamp_previous = stamp_now;
-    offset = local_now - longint'(tod_now);
+    offset = local_now - tod_extended;
     if ((offset > OFFSET_LIMIT || offset < -OFFSET_LIMIT) && cycle > time_grace_until) begin
       fail($sformatf("local time %0d ns from time of day (fab_stamp %0d, tod_time %0d)", offset, stamp_now,
                      tod_now));
@@ -1167,6 +1169,8 @@ module cge_tb;
 
   task automatic startup(logic [47:0] tod_start);
     tod_time <= tod_start;
+    tod_now = tod_start;
+    tod_extended = longint'(tod_start);
     phase = PH_RESET;
     assert_cycle = 0;
     power_up = 1;
@@ -2271,7 +2275,7 @@ module cge_tb;
       time_grace_until = cycle + 300;
       idle(4);
       // Local time catches up
-      while (local_now - longint'(tod_now) < -OFFSET_LIMIT && guard < 300) begin
+      while (local_now - tod_extended < -OFFSET_LIMIT && guard < 300) begin
         if (random_below(2) == 0) random_stamp_tap(random_below(4));
         tick();
         guard++;
@@ -2623,6 +2627,81 @@ module cge_tb;
     end
   endtask
 
+  // TIME OF DAY ACROSS THE 48-BIT WRAP
+  // Each round resets the core 160 ns short of the wrap, so that local time
+  // is loaded afresh and reaches the wrap tracking the time of day.
+  localparam longint TOD_WRAP = longint'(1) << 48;
+
+  int jumps_across;   // local time short of the wrap taking a sample past it
+
+  function automatic void move_tod(longint value);
+    tod_jump_ns = longint'(48'(value) - tod_time - 48'(tod_step_ns));
+  endfunction
+
+  // A step back of back_ns, 30 ns before the wrap, leaves local time ahead of
+  // the samples, so that it wraps before the time of day. A time of day that
+  // runs at fast_step_ns a ToD cycle puts every sample ahead of local time,
+  // which must then take each one and hold only in its one-in-nine pattern.
+  task automatic wrap_round(longint start, int back_ns, int fast_step_ns);
+    bit          stepped = 0;
+    bit          watching = 0;
+    int          regular = -1;
+    logic [31:0] previous = '0;
+    longint      local_before = 0;
+
+    // Reload short of the wrap
+    core_assert();
+    traffic_burst(9, 6);
+    move_tod(start);
+    traffic_burst(9, 6);
+    core_release();
+    if (fast_step_ns > 0) tod_step_ns = fast_step_ns;
+
+    // Through the wrap
+    while (tod_extended < TOD_WRAP + 40) begin
+      if (!stepped && tod_extended >= TOD_WRAP - 30) begin
+        if (!stamp_valid_now) fail("wrap: local time still invalid 30 ns before the wrap");
+        if (back_ns > 0) tod_jump_ns = -back_ns;
+        stepped = 1;
+      end
+      traffic_burst(1, 6);
+
+      // Holds and jumps under a fast time of day
+      if (fast_step_ns > 0 && watching && stamp_valid_now) begin
+        if (stamp_now == previous) begin
+          if (regular < 0) regular = int'(cycle % 9);
+          else if (cycle % 9 != regular)
+            fail($sformatf("wrap: local time held at %0d in cycle %0d, out of its one-in-nine pattern with every sample ahead",
+                           stamp_now, cycle));
+        end
+        if (local_now - local_before > 1 && local_before < TOD_WRAP && local_now >= TOD_WRAP) jumps_across++;
+      end
+      watching = stamp_valid_now;
+      previous = stamp_now;
+      local_before = local_now;
+    end
+    tod_step_ns = 4;
+  endtask
+
+  // Samples come 24 ns apart. Each start is moved on by 4 ns and by its step
+  // back, so that over seven rounds some sample taken before the wrap falls
+  // within the lead of local time. The fast time of day moves 36 ns between
+  // samples, each 12 ns ahead of local time, so four starts 11 ns apart put
+  // some sample just past the wrap while local time is short of it.
+  task automatic run_wrap();
+    startup(TOD_WRAP - 2000);
+    for (int round = 0; round < 7; round++) begin
+      int back_ns = 6 + round % 3;
+      wrap_round(TOD_WRAP - 168 + 4 * round + back_ns, back_ns, 0);
+    end
+    jumps_across = 0;
+    for (int round = 0; round < 4; round++) wrap_round(TOD_WRAP - 160 + 11 * round, 0, 6);
+    if (jumps_across == 0) fail("wrap: local time never took a sample past the wrap while short of it");
+    wait_run();
+    drain_and_sweep();
+    finish_checks();
+  endtask
+
   // RESETS OF ONE DOMAIN IN MID-TRAFFIC
   task automatic run_resets();
     startup(48'h0000_7000_0000 + 48'(random32() % 5000));
@@ -2709,7 +2788,7 @@ module cge_tb;
         for (int guard = 0; guard < 300 && stamp_jumps == jumps; guard++) traffic_burst(1, 6);
         if (stamp_jumps == jumps) fail("local time did not follow a jump of the time of day");
       end
-      offset_before = local_now - longint'(tod_now);
+      offset_before = local_now - tod_extended;
       tod_rst_n = 1'b0;
       for (int index = 0; index < 120 + 40 * round; index++) begin
         if (index == 30) begin
@@ -2736,7 +2815,7 @@ module cge_tb;
       traffic_burst(round == 2 ? 1200 : 500, 6);
 
       // Behind the target, local time slews back by skipping advances
-      offset_after = local_now - longint'(tod_now);
+      offset_after = local_now - tod_extended;
       $display("INFO ToD reset %0d: local time %0d ns from time of day before, %0d ns after", round, offset_before,
                offset_after);
       if (offset_after - offset_before > 4 || offset_after - offset_before < -4)
@@ -2842,7 +2921,7 @@ module cge_tb;
                        previous, cycle, longest));
     end
     $display("INFO %0d skips behind the time of day", skips);
-    tod_jump_ns = local_now - longint'(tod_now);
+    tod_jump_ns = local_now - tod_extended;
     idle(120);
   endtask
 
@@ -2951,6 +3030,7 @@ module cge_tb;
     else if (test_name == "resets") cycle_limit = 14000;
     else if (test_name == "core_reset") cycle_limit = 15000;
     else if (test_name == "stale") cycle_limit = 42000;
+    else if (test_name == "wrap") cycle_limit = 4500;
     else if (test_name == "init_read") cycle_limit = 16000;
     else if (test_name == "pairs") cycle_limit = 9000;
     else if (test_name == "config_credit") cycle_limit = 7000;
@@ -2965,6 +3045,7 @@ module cge_tb;
       "registers":     run_registers();
       "core_reset":    run_core_reset();
       "init_read":     run_init_read();
+      "wrap":          run_wrap();
       "config_credit": run_config_credit();
       "pairs":         run_pairs();
       "resets":        run_resets();
