@@ -25,7 +25,7 @@ diff -ruN a/rtl/slice/cge_gradient.sv b/rtl/slice/cge_gradient.sv
 diff -ruN a/tb/cge_model_pkg.sv b/tb/cge_model_pkg.sv
 --- a/tb/cge_model_pkg.sv
 +++ b/tb/cge_model_pkg.sv
-@@ -293,6 +293,7 @@
+@@ -307,6 +307,7 @@
                                      int'(filter_shift[slice]));
        result.gradient = gradient_of(result.record.filtered, old_record.start, result.record.minimum);
        if (old_record.count == 0 || result.record.count < min_count[slice]) result.gradient = 8'sd0;
@@ -36,7 +36,7 @@ diff -ruN a/tb/cge_model_pkg.sv b/tb/cge_model_pkg.sv
 diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
 --- a/tb/cge_tb.sv
 +++ b/tb/cge_tb.sv
-@@ -406,9 +406,12 @@
+@@ -408,9 +408,12 @@
      check_value("epoch change stale", result.stale, 0);
  
      // Three epochs later: stale, F' = 1454, d = 90 - 112, m = 20, e = 4, h = 160, r = 409
@@ -50,7 +50,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      check_value("stale count", probe.stale_count[0], 1);
  
      // m = 1: r = 511, d = -1 gives -64, d = 5 saturates
-@@ -2291,9 +2294,11 @@
+@@ -2294,9 +2297,11 @@
    endtask
  
    // EVERY REGISTER READ IN THE FIRST CYCLE AFTER INIT
@@ -63,7 +63,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      config_write(0, ADDR_SCALE, 32'(random32() | 32'h0001_0000));
      config_write(1 + random_below(4), ADDR_FILTER, 32'h0000_0A05);
      config_write(1 + random_below(4), ADDR_MAX_DELAY, 32'd77);
-@@ -2316,6 +2321,8 @@
+@@ -2319,6 +2324,8 @@
        if (index % 4 == 0) random_word_beat();
        tick();
      end
@@ -72,7 +72,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
    endtask
  
    task automatic run_init_read();
-@@ -2847,6 +2854,109 @@
+@@ -2929,6 +2936,110 @@
      idle(120);
    endtask
  
@@ -173,6 +173,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
 +    foreach (list[index])
 +      case (list[index])
 +        "epoch_lag": epoch_lag_checks();
++        "wrap":      wrap_checks();
 +        default:     fail($sformatf("unknown test %s", list[index]));
 +      endcase
 +    drain_and_sweep();
@@ -182,17 +183,17 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
    // MAIN
  
    initial begin
-@@ -2955,7 +3065,8 @@
+@@ -3038,7 +3149,8 @@
      else if (test_name == "init_read") cycle_limit = 16000;
      else if (test_name == "pairs") cycle_limit = 9000;
      else if (test_name == "config_credit") cycle_limit = 7000;
 -    else cycle_limit = 6000;
 +    else if (test_name inside {"registers", "pointer", "scale"}) cycle_limit = 6000;
-+    else cycle_limit = 11000;
++    else cycle_limit = 15000;
  
      case (test_name)
        "workload":      run_workload();
-@@ -2969,7 +3080,7 @@
+@@ -3053,7 +3165,7 @@
        "config_credit": run_config_credit();
        "pairs":         run_pairs();
        "resets":        run_resets();

@@ -142,7 +142,7 @@ diff -ruN a/tb/cge_model_pkg.sv b/tb/cge_model_pkg.sv
 diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
 --- a/tb/cge_tb.sv
 +++ b/tb/cge_tb.sv
-@@ -245,6 +245,9 @@
+@@ -247,6 +247,9 @@
    int       responses_checked;
    int       requests_dropped;
    longint   queue_drop_cycles [4][$];
@@ -152,7 +152,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
  
    // SCALE UPDATES
    typedef struct {
-@@ -354,6 +357,8 @@
+@@ -356,6 +359,8 @@
      waiting.delete();
      scheduled.delete();
      last_response_slot = -100;
@@ -161,7 +161,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      scale_expected.delete();
      for (int source = 0; source < device_count; source++) begin
        for (int group = 0; group < group_count; group++) begin
-@@ -570,8 +575,11 @@
+@@ -572,8 +577,11 @@
                              field.address == ADDR_QUEUE_DROPS) ? int'(field.target) - 1 : -1;
      request.drops_low    = (request.drops_slice < 0) ? 0 : queue_drops_until(request.drops_slice, cycle - 32);
  
@@ -174,7 +174,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
        own_write_cycle.push_back(cycle);
        own_write_value.push_back(model.own_device);
      end
-@@ -606,6 +614,8 @@
+@@ -608,6 +616,8 @@
      logic [255:0] scales;
  
      if (phase == PH_RESET) return;
@@ -183,7 +183,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      case (beat.kind)
        KIND_CREDIT: ;
        KIND_WORD, KIND_CREDIT_WORD: begin
-@@ -747,6 +757,8 @@
+@@ -749,6 +759,8 @@
      string name = register_name(int'(request.request.target), int'(request.request.address));
  
      responses_checked++;
@@ -192,7 +192,7 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
      if (!request.request.write && request.request.target == 1 && request.request.address == ADDR_QUEUE_DROPS) begin
        queue_read_cycle.push_back(request.cycle);
        queue_read_data.push_back(int'(field.data));
-@@ -2931,6 +2943,151 @@
+@@ -3013,6 +3025,151 @@
      end
    endtask
  
@@ -344,11 +344,11 @@ diff -ruN a/tb/cge_tb.sv b/tb/cge_tb.sv
    // A1 DIRECTED TESTS
    // A run names them separated by commas, and they share one start-up,
    // because sign-off allows the bench twelve runs.
-@@ -2951,6 +3108,7 @@
+@@ -3033,6 +3190,7 @@
      foreach (list[index])
        case (list[index])
          "epoch_lag": epoch_lag_checks();
 +        "own_id":    own_id_checks();
+         "wrap":      wrap_checks();
          default:     fail($sformatf("unknown test %s", list[index]));
        endcase
-     drain_and_sweep();

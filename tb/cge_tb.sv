@@ -2654,6 +2654,10 @@ module cge_tb;
     traffic_burst(9, 6);
     move_tod(start);
     traffic_burst(9, 6);
+
+    // A change of the time of day by more than 2^47 counts as a step back,
+    // so a long jump to the first round is counted afresh
+    if (tod_extended < TOD_WRAP / 2) tod_extended = longint'(tod_time);
     core_release();
     if (fast_step_ns > 0) tod_step_ns = fast_step_ns;
 
@@ -2688,8 +2692,7 @@ module cge_tb;
   // within the lead of local time. The fast time of day moves 36 ns between
   // samples, each 12 ns ahead of local time, so four starts 11 ns apart put
   // some sample just past the wrap while local time is short of it.
-  task automatic run_wrap();
-    startup(TOD_WRAP - 2000);
+  task automatic wrap_checks();
     for (int round = 0; round < 7; round++) begin
       int back_ns = 6 + round % 3;
       wrap_round(TOD_WRAP - 168 + 4 * round + back_ns, back_ns, 0);
@@ -2698,6 +2701,11 @@ module cge_tb;
     for (int round = 0; round < 4; round++) wrap_round(TOD_WRAP - 160 + 11 * round, 0, 6);
     if (jumps_across == 0) fail("wrap: local time never took a sample past the wrap while short of it");
     wait_run();
+  endtask
+
+  task automatic run_wrap();
+    startup(TOD_WRAP - 2000);
+    wrap_checks();
     drain_and_sweep();
     finish_checks();
   endtask
