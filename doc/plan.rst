@@ -262,7 +262,9 @@ again once ``req`` has fallen. The target local time is t + 12 ns, which covers
 the capture and synchronizer latency. If the target is ahead of local time,
 local time jumps to it. If it is behind, local time skips its next advance, so
 that local time never runs backwards and slews back by at most 1 ns a sample.
-The low 32 bits drive ``fab_stamp``.
+Both times wrap at 2^48 ns, so ahead and behind are judged by the sign of
+the 48-bit difference between the target and local time. The low 32 bits
+drive ``fab_stamp``.
 
 After a core reset local time is invalid. The handshake that was in flight is
 completed but its sample is discarded. More exactly, the first handshake that
