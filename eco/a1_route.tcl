@@ -62,56 +62,12 @@ proc held_copies {} {
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set step [expr {round(20.0 * $dbu)}]
-  set margin [expr {round(1.0 * $dbu)}]
   set squares [dict create]
   foreach tile [change_squares $::env(DRC_BOXES)] {
     lassign $tile x y
     dict set squares [list [expr {($x - [$die xMin]) / $step}] [expr {($y - [$die yMin]) / $step}]] 1
   }
-  set upper [dict create]
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} {
-      dict set upper $layer 1
-    }
-  }
-
-  set blocks {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-          lassign [$sbox getViaXY] x y
-          set via [$sbox getTechVia]
-          if {$via eq "NULL"} {
-            set via [$sbox getBlockVia]
-          }
-          set shapes [lmap box [$via getBoxes] {
-            list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-          }]
-        } else {
-          set shapes [list [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
-        }
-        foreach shape $shapes {
-          lassign $shape layer x1 y1 x2 y2
-          if {![dict exists $upper $layer]} continue
-          set inside 0
-          for {set i [expr {($x1 - $margin - [$die xMin]) / $step}]} {$i <= ($x2 + $margin - [$die xMin]) / $step} {incr i} {
-            for {set j [expr {($y1 - $margin - [$die yMin]) / $step}]} {$j <= ($y2 + $margin - [$die yMin]) / $step} {incr j} {
-              if {[dict exists $squares [list $i $j]]} {
-                set inside 1
-              }
-            }
-          }
-          if {$inside} {
-            lappend blocks [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
-          }
-        }
-      }
-    }
-  }
-  return $blocks
+  return [held_copies_in $squares $step [expr {round(1.0 * $dbu)}]]
 }
 
 # MARKERS OF THE SQUARES
@@ -330,62 +286,6 @@ proc marker_blocks {} {
     close $channel
   }
   return $blocks
-}
-
-# OWNERS OF BLOCKING SHAPES
-# A violation against a copy of a held shape names only an obstruction, so
-# no held net would be routed again and the next round would meet the same
-# shape. On the top of cts-07's second trial, round 2 ended all its 64
-# iterations on one end-of-line marker of _06353_ against such copies. The
-# held nets with a shape on the marker's layer within 0.1 um of it are
-# added to the report as its sources, and so go to the next round.
-proc obstruction_owners {markers_file} {
-  global block
-  set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round(0.1 * $dbu)}]
-  set wanted {}
-  set channel [open $markers_file]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*srcs:} $line]} {
-      set sources $line
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      if {[string match *obstruction:* $sources]} {
-        lappend wanted [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
-      }
-    }
-  }
-  close $channel
-  if {[llength $wanted] == 0} {
-    return 0
-  }
-  set owners [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia]} continue
-        set layer [[$box getTechLayer] getName]
-        foreach marker $wanted {
-          lassign $marker marker_layer x1 y1 x2 y2
-          if {$layer eq $marker_layer && [$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach &&
-              [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
-            dict set owners [$net getName] $marker
-          }
-        }
-      }
-    }
-  }
-  set report [open $markers_file a]
-  dict for {name marker} $owners {
-    lassign $marker layer x1 y1 x2 y2
-    puts $report "violation type: held shape at a marker"
-    puts $report "\tsrcs: net:$name"
-    puts $report [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" \
-      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] $layer]
-  }
-  close $report
-  return [dict size $owners]
 }
 
 rename detailed_route detailed_route_anywhere

@@ -36,7 +36,7 @@ define eco_route_rounds
 	rm -f $(@D)/route_*
 	cp $(1) $(@D)/route_1.nets
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  $(call eco_stage,,eco_route,ROUTE_DEF=$(2) ROUTE_ROUND=$$round \
+	  $(call eco_stage,,eco_route,HELD_COPIES=1 ROUTE_DEF=$(2) ROUTE_ROUND=$$round \
 	    ROUTE_NETS=$(@D)/route_$$round.nets ROUTE_KEEP=$(@D)/route_$$((round - 1)).wires \
 	    ROUTE_ITERATIONS=$(ECO_ROUND_ITERATIONS),eco_route_$$round) || exit 1; \
 	  if [ ! -s $(@D)/route_$$round.next ]; then \

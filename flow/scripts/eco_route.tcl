@@ -136,9 +136,45 @@ step_done "global_route"
 # nets in its remaining violations, held or routed, are routed again in the
 # next round, and every other net routed in this one is then held.
 set markers $reports/eco_route_drc_$round.rpt
+
+# Held shapes near the guides, as obstructions (eco_wires.tcl). Without them
+# the top's repair on route-17 passed its route clean and the splice brought
+# four Corner Spacing markers on M2 to M4 against held nets.
+set copies {}
+if {[info exists ::env(HELD_COPIES)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round(2.0 * $dbu)}]
+  set margin [expr {round(1.0 * $dbu)}]
+  set die [$block getDieArea]
+  set bins [dict create]
+  dict for {name net} $reroute {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      error "eco_route: net $name has no global route guide"
+    }
+    foreach guide $guides {
+      set box [$guide getBox]
+      for {set i [expr {([$box xMin] - $margin - [$die xMin]) / $step}]} {$i <= ([$box xMax] + $margin - [$die xMin]) / $step} {incr i} {
+        for {set j [expr {([$box yMin] - $margin - [$die yMin]) / $step}]} {$j <= ([$box yMax] + $margin - [$die yMin]) / $step} {incr j} {
+          dict set bins [list $i $j] 1
+        }
+      }
+    }
+  }
+  set copies [held_copies_in $bins $step 0]
+  puts $summary "held shapes copied as obstructions: [llength $copies] in [dict size $bins] bins of 2 um"
+  step_done "held shapes copied"
+}
+
 detailed_route -output_drc $markers -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set violations [drt::detailed_route_num_drvs]
 step_done "detailed_route"
+if {[info exists ::env(HELD_COPIES)]} {
+  foreach copy $copies {
+    odb::dbObstruction_destroy $copy
+  }
+  puts $summary "held nets at markers against obstructions: [obstruction_owners $markers]"
+}
 
 set blocking [dict create]
 set report [open $markers]
