@@ -22,7 +22,8 @@
       "+test=init_read",
       "+test=config_credit",
       "+test=pairs",
-      "+test=resets"
+      "+test=resets",
+      "+test=wrap"
     ]
   },
   "spec": "doc/plan.rst",

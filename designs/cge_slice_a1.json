@@ -23,7 +23,7 @@
       "+test=config_credit",
       "+test=pairs",
       "+test=resets",
-      "+test=epoch_lag,own_id"
+      "+test=epoch_lag,own_id,wrap"
     ]
   },
   "spec": "doc/plan.rst",
