@@ -182,7 +182,7 @@ $(1)/timing.done: $(1)/placed.odb $(1)/stamps/timing
 endef
 
 $(eval $(call level_rules,$(SLICE_DIR),cge_slice,slice,$(SLICE_SDC),,,$(PLATFORM_DIR)/lef/fakeram7_128x64.lef))
-$(eval $(call level_rules,$(TOP_DIR),cge_top,top,$(TOP_SDC),$(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice_slow.lib,$(SLICE_DIR)/final.gds,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_DIR)/cge_slice.lef,eco))
+$(eval $(call level_rules,$(TOP_DIR),cge_top,top,$(TOP_SDC),$(SLICE_DIR)/cge_slice.lef $(SLICE_DIR)/cge_slice_slow.lib,$(SLICE_DIR)/final.gds,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_DIR)/cge_slice.lef,eco_2))
 
 # Slice clock offsets (clock_offset.tcl): three sessions, one corner each, the
 # first on the slice's final database. The slice has no trunk of its own, so
@@ -205,21 +205,40 @@ $(SLICE_DIR)/clock_offset.odb: $(SLICE_DIR)/slew_repair.odb $(SLICE_DIR)/stamps/
 # changed nets are rerouted among held wires, and the stage fails if the
 # router's check finds a new marker or any other net's wires changed. With
 # nothing to repair the database passes through.
+#
+# A second pass repairs the first's result from its own extraction. A pass
+# times the nets that it builds from placement, and on route-17 the first
+# left u_slice0/core_rst_n at 166 ps against its 150 ps budget, on 100 um
+# of new wire from its buffer.
 scripts_eco = open.tcl eco.tcl eco_route.tcl eco_splice.tcl eco_wires.tcl eco_drc.tcl
+scripts_eco_extract = open.tcl eco_timing.tcl
 $(eval $(call stamp_rule,$(TOP_DIR),top,$(TOP_SDC),eco))
+$(eval $(call stamp_rule,$(TOP_DIR),top,$(TOP_SDC),eco_extract))
 top_eco = $(MAKE) --no-print-directory ECO_DESIGN=cge_top ECO_LEVEL=top ECO_SDC=$(TOP_SDC) \
-  ECO_IN=$(TOP_DIR)/clock_offset.odb ECO_SPEF=$(TOP_DIR)/eco_spef ECO_OUT=$(TOP_DIR)/eco
+  ECO_IN=$(1) ECO_SPEF=$(2)_spef ECO_OUT=$(2)
+
+# $(1) input database, $(2) its SPEF, $(3) pass folder
+define top_eco_pass
+	rm -rf $(3) $(3)_spef
+	mkdir -p $(3)_spef
+	ln -s $(abspath $(2)) $(3)_spef/SS.spef
+	ln -s $(abspath $(2)) $(3)_spef/FF.spef
+	$(call top_eco,$(1),$(3)) $(3)/repair.odb
+	if [ -s $(3)/reroute.nets ]; then \
+	  $(call top_eco,$(1),$(3)) -j2 $(3)/eco.odb $(3)/drc.rpt && \
+	  $(call top_eco,$(1),$(3)) check-eco-wires && cp $(3)/eco.odb $@; \
+	else cp $(3)/repair.odb $@; fi
+endef
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/clock_offset.odb $(TOP_DIR)/stamps/eco tests/eco_wires/compare_def.py
-	rm -rf $(TOP_DIR)/eco $(TOP_DIR)/eco_spef
-	mkdir -p $(TOP_DIR)/eco_spef
-	ln -s ../slew_repair.spef $(TOP_DIR)/eco_spef/SS.spef
-	ln -s ../slew_repair.spef $(TOP_DIR)/eco_spef/FF.spef
-	$(top_eco) $(TOP_DIR)/eco/repair.odb
-	if [ -s $(TOP_DIR)/eco/reroute.nets ]; then \
-	  $(top_eco) -j2 $(TOP_DIR)/eco/eco.odb $(TOP_DIR)/eco/drc.rpt && \
-	  $(top_eco) check-eco-wires && cp $(TOP_DIR)/eco/eco.odb $@; \
-	else cp $(TOP_DIR)/eco/repair.odb $@; fi
+	$(call top_eco_pass,$<,$(TOP_DIR)/slew_repair.spef,$(TOP_DIR)/eco)
+
+$(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb $(TOP_DIR)/stamps/eco_extract
+	$(call run_stage,cge_top,top,$<,$(TOP_SDC),flow/scripts/eco_timing.tcl,\
+	  CORNER=slow SCAN_HOLD=0 CLOCK_TREE_BUILT=1 ECO_EXTRACT=1,eco_extract)
+
+$(TOP_DIR)/eco_2.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef $(TOP_DIR)/stamps/eco
+	$(call top_eco_pass,$<,$(TOP_DIR)/eco.spef,$(TOP_DIR)/eco_2)
 
 $(foreach s,$(STAGES) $(ROUTE_STAGES),$(eval $(s)-slice: $(SLICE_DIR)/$(s).odb))
 $(foreach s,$(STAGES) $(ROUTE_STAGES) eco,$(eval $(s)-top: $(TOP_DIR)/$(s).odb))
