@@ -14,11 +14,11 @@ specification.
 Every figure below stands in a table with the run that made it. The
 outline, regions and pins are from ``route-07``, ``make -j2 signoff
 NUM_CORES=8`` from an empty build at commit 23adcc5. The pin scripts are
-unchanged since, and ``route-16`` has the same die, core and centre width
+unchanged since, and ``route-17`` has the same die, core and centre width
 (its sign-off and ``make targets`` read 461.97 x 92.61 um and 8.1 um
-channels). Timing, clock,
-budget and power figures are from ``route-16`` (f65cbe4), the current
-design, where a row names it; other rows name their run. All are read
+channels). Timing and clock figures are from ``route-17`` (d039e4c), the
+current design, where a row names it; other rows name their run. The
+slice's layout in ``route-17`` is that of ``route-16`` (f65cbe4). All are read
 from sign-off's reports, the flow's outputs and the project's own checks.
 Constraints are quoted from the SDC and marked as such, since no run makes
 them.
@@ -382,7 +382,7 @@ long wires over slices 1 and 2 made more.
      - ``budget-01``
 
 ``make slice-context`` gives the same table for a routed top. On
-``route-16``'s routed top (f65cbe4, the final database and its SPEF) every
+``route-17``'s routed top (d039e4c, the final database and its SPEF) every
 group stays within its budget at SS and FF:
 
 .. list-table::
@@ -394,32 +394,32 @@ group stays within its budget at SS and FF:
      - Worst, FF
    * - ``core_clk``, ``core_rst_n``
      - 30, 150 ps
-     - 22.4, 45.7 ps
-     - 12.3, 33.0 ps
+     - 22.4, 39.4 ps
+     - 12.2, 35.9 ps
    * - ``smp_valid``, ``smp_data``, ``smp_time``, ``smp_epoch``
      - 280 ps
-     - 248.8, 259.7, 255.7, 231.7 ps
-     - 200.4, 222.0, 203.0, 221.5 ps
+     - 171.5, 262.5, 202.5, 221.2 ps (``u_slice0/smp_data[153]``)
+     - 134.6, 214.7, 154.2, 184.4 ps
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - 280 ps
-     - 132.7, 147.2, 252.5, 264.5 ps (``u_slice3/cfg_wdata[29]``)
-     - 110.3, 101.2, 209.8, 226.3 ps
+     - 93.0, 119.8, 238.7, 240.1 ps
+     - 85.6, 79.8, 189.2, 205.3 ps
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - 80, 220, 280 ps
-     - 48.0, 94.3, 160.4 ps
-     - 24.2, 82.6, 98.9 ps
+     - 56.1, 82.4, 171.8 ps
+     - 28.7, 71.0, 161.4 ps
    * - ``grd_valid``, ``grd_source``
      - 30, 25 fF
-     - 12.8, 12.8 fF
-     - 13.2, 12.9 fF
+     - 12.4, 16.0 fF
+     - 12.8, 16.1 fF
    * - ``grd_group``, ``grd_value``, ``cfg_rvalid``
      - 10 fF each
-     - 5.8, 5.3, 3.0 fF
-     - 6.0, 5.4, 3.3 fF
+     - 6.3, 5.8, 2.7 fF
+     - 6.5, 5.9, 3.0 fF
    * - ``cfg_rdata``, ``scan_out``
      - 30 fF each
-     - 26.0, 27.5 fF
-     - 26.1, 27.7 fF
+     - 27.1, 22.5 fF
+     - 27.2, 22.6 fF
 
 In the same run sign-off judged these budgets at both levels: the slice
 signed off (``SIGNOFF PASS``, setup +24.7 ps at SS and hold +4.6 ps at FF
@@ -440,25 +440,25 @@ them together with every internal path.
      - ``cge_slice``
      - Run
    * - setup WNS at SS, every path
-     - +15.8 ps
+     - +26.6 ps
      - +24.7 ps
-     - ``route-16``
+     - ``route-17``
    * - worst output, setup at SS
-     - +59.5 ps (``qm_scale_data[85]``)
+     - +29.7 ps (``scan_out[3]``)
      - +121.3 ps (``scan_out[3]``)
-     - ``route-16``
+     - ``route-17``
    * - hold WNS at FF, every path
-     - +5.4 ps
+     - +4.4 ps
      - +4.6 ps
-     - ``route-16``
+     - ``route-17``
    * - worst output, hold at FF
-     - +34.5 ps (``fab_cout_data[160]``)
+     - +29.4 ps (``fab_cout_data[163]``)
      - +53.7 ps (``cfg_rvalid``)
-     - ``route-16``
+     - ``route-17``
    * - flat timing, paths into or out of the slices
-     - +50.7 ps setup at SS, +6.5 ps hold at FF
+     - +11.4 ps setup at SS, +0.6 ps hold at FF
      -
-     - ``route-16``
+     - ``route-17``
 
 Clocks
 ------
@@ -492,10 +492,10 @@ registers across the boundary between the levels.
      - FF
      - Run
    * - ``core_clk``, mean at the top's registers
-     - 386.9 ps
-     - 286.5 ps
-     - 230.7 ps
-     - ``route-16``
+     - 381.5 ps
+     - 284.2 ps
+     - 230.0 ps
+     - ``route-17``
    * - ``core_clk``, farthest of 1,189 port registers from that mean
        (limit 44.4 ps)
      - 44.2 ps
@@ -514,36 +514,36 @@ registers across the boundary between the levels.
      - 2.2 ps
      - ``route-07``
    * - slices' clock pins, over the four
-     - 174.2 to 181.9 ps
-     - 128.4 to 139.2 ps
-     - 101.5 to 115.0 ps
-     - ``route-16``
+     - 162.3 to 177.7 ps
+     - 120.5 to 137.3 ps
+     - 96.9 to 115.5 ps
+     - ``route-17``
    * - slices' port registers, over the four
-     - 390.2 to 414.1 ps
-     - 287.3 to 308.6 ps
-     - 227.7 to 250.0 ps
-     - ``route-16``
+     - 378.4 to 409.9 ps
+     - 279.3 to 306.7 ps
+     - 223.0 to 250.4 ps
+     - ``route-17``
    * - top's port registers facing the slices
-     - 393.4 to 414.8 ps
-     - 288.9 to 311.8 ps
-     - 229.7 to 254.6 ps
-     - ``route-16``
+     - 389.1 to 420.2 ps
+     - 286.7 to 316.9 ps
+     - 228.1 to 259.2 ps
+     - ``route-17``
    * - skew of each slice against the top's registers facing it (limit 30
        ps), slices 0 to 3
-     - 20.6, 18.4, 20.6, 20.6 ps
-     - 14.2, 16.0, 16.8, 20.9 ps
-     - 14.9, 18.4, 20.1, 25.0 ps
-     - ``route-16``
+     - 31.1, 31.1, 41.9, 31.1 ps
+     - 30.1, 30.1, 37.6, 30.0 ps
+     - 29.8, 31.6, 36.1, 31.1 ps
+     - ``route-17`` (missed; ``route-16`` read 25.0 ps at most)
    * - slice alone, mean at its registers from its pin
      - 219.0 ps
      - 160.9 ps
      - 128.7 ps
-     - ``route-16``
+     - ``route-17``
    * - slice alone, all registers from its pin
      - 185.4 to 245.3 ps
      - 135.6 to 182.0 ps
      - 108.3 to 147.2 ps
-     - ``route-16``
+     - ``route-17``
    * - slice alone, farthest of 270 port registers from the mean (limit
        44.4 ps)
      - 18.0 ps
@@ -557,14 +557,14 @@ registers across the boundary between the levels.
      - ``route-07``
    * - top, worst clock slew (limit 60 ps)
      - not measured
-     - 46.1 ps
+     - 40.6 ps
      - not measured
-     - ``route-16``
+     - ``route-17``
    * - slice alone, worst clock slew (limit 60 ps)
      - not measured
      - 43.8 ps
      - not measured
-     - ``route-16``
+     - ``route-17``
 
 The budgets assume that the registers on the far side of each port are
 clocked together with the reference register. The chip's tree must
@@ -1014,24 +1014,24 @@ What is not signed off
      - Run
    * - ``cge_slice``
      - ``SIGNOFF PASS``, 28 checks passed
-     - ``route-16``
+     - ``route-17``
    * - ``cge_top``
      - ``SIGNOFF PASS``, 29 checks passed
-     - ``route-16``
+     - ``route-17``
    * - ``cge_slice_a1``
-     - ``SIGNOFF PASS``, 29 checks passed
-     - ``route-16``
-   * - ``cge_top_a1``
      - ``SIGNOFF PASS``, 30 checks passed
+     - ``route-17``
+   * - ``cge_top_a1``
+     - not built on ``route-17``'s top (its patch route had not converged);
+       ``SIGNOFF PASS``, 30 checks passed, on ``route-16``'s top
      - ``route-16``
 
-``route-16`` ran beside the customer's locked files, and ``lock`` passed
-on every level. ``make targets`` passed every target, the skew between
-the top's and the slices' port registers among them. The flat timing, scan
-shift and four-state passed. On A1 the equivalence, scan shift,
-four-state and layer comparison passed. The release bars
-(``signoff run --release``) have not run on this build; release 1.0
-(``route-10``) is the released block.
+In ``route-17`` ``lock`` passed on every level signed off. ``make
+targets`` passed every target but the skew between the top's and the
+slices' port registers (31.1 to 41.9 ps at SS against 30). The flat
+timing, scan shift and four-state passed. The release bars (``signoff run
+--release``) have not run on this build; release 1.0 (``route-10``) is the
+released block.
 
 The open row of ``signoff/pending``:
 
@@ -1045,21 +1045,23 @@ The open row of ``signoff/pending``:
    * - ``cells_lock``
      - the locked ``cells`` figures (44,000 slice, 30,000 top) are twice the
        specification's estimates (22,000 and 15,000). Synthesis gave 23,626
-       and 15,615 cells
+       and 15,795 cells
      -
-     - ``route-16``
+     - ``route-17``
 
 The top's design repair at global route keeps 25% of slew in hand and runs
 a second time after the incremental route, the ``slew_repair`` stage swaps
 drivers to SLVT cells of the same layout on the routed database, and the
 repair stage after the clock offset stage fixes what remains with new or
-resized cells and a reroute of their nets. In ``route-16`` it buffered
-``u_slice0/core_rst_n`` (160.7 ps against its 150 ps budget, driven by an
-SLVT BUFx4f) and swapped two cells for setup.
+resized cells and a reroute of their nets, in two passes, the second from
+the first's extraction. In ``route-17`` the first pass buffered four slew
+misses and fixed setup, and the second buffered ``u_slice0/core_rst_n``
+again (166.3 ps against its 150 ps budget after the first pass's buffer,
+100 um from the pin).
 
 The slices' views carry the budgets of "Slice pin budgets" as limits, so
 the top's repairs and sign-off's electrical check judge every slice pin
-(none over at any corner in ``route-16``), and the slice is timed with each
+(none over at any corner in ``route-17``), and the slice is timed with each
 input budget as sign-off's BUFx4 driving a port load.
 
 Sign-off's checks also have limits of coverage that the chip team should

@@ -615,6 +615,26 @@ Runs
      - 0
      - 0 after 9 rounds
      - 462.0 x 92.6 um
+   * - ``route-17``
+     - d039e4c (build begun empty at 708015d)
+     - slice
+     - sign-off (PASS)
+     - +24.7 ps
+     - 0
+     - +4.6 ps
+     - 0
+     - 0 after 7 rounds
+     - 90.2 x 90.2 um
+   * - ``route-17``
+     - d039e4c (build begun empty at 708015d)
+     - top
+     - sign-off (PASS)
+     - +26.6 ps
+     - 0
+     - +4.4 ps
+     - 0
+     - 0 after 5 rounds
+     - 462.0 x 92.6 um
 
 Timing of the place runs is at SS with placement parasitics and ideal
 clocks, scan ports held as in sign-off. Hold with ideal clocks says little

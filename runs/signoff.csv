@@ -38,19 +38,19 @@ cge_top,bench_gradient_latency,15
 cge_top,bench_one_bank_rate,0.5
 cge_top,bench_scale_rate,0.25
 cge_top,bench_spread_rate,1
-cge_top,cell_area_um2,3240.33
+cge_top,cell_area_um2,3327.97
 cge_top,core_area_um2,41589.8
 cge_top,die_area_um2,42783
-cge_top,excepted_endpoints,1210
+cge_top,excepted_endpoints,1214
 cge_top,exceptions,7
-cge_top,hold_slack_ns,0.005398
+cge_top,hold_slack_ns,0.004379
 cge_top,max_delays_ns,10.8888
 cge_top,period_ns,0.8888
-cge_top,power_mw,196.144
-cge_top,setup_slack_ns,0.015794
-cge_top,synth_cells,15615
-cge_top,timed_endpoints,17900
-cge_top,wire_length_um,268514
+cge_top,power_mw,196.281
+cge_top,setup_slack_ns,0.026646
+cge_top,synth_cells,15795
+cge_top,timed_endpoints,17902
+cge_top,wire_length_um,279184
 cge_top_a1,bench_cycles,4788
 cge_top_a1,bench_gradient_latency,15
 cge_top_a1,bench_one_bank_rate,0.5

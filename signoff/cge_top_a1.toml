@@ -18,8 +18,9 @@ layers = ["M1"]
 # names them by net. The list holds the ECO's own nets, the used spares' tie
 # nets and the A0 nets that the patch joins (its inputs, the STATUS answer,
 # the flop's clock leaf and scan neighbour). Those A0 names come from
-# synthesis, repair and the clock tree, and a change to the A0 flow ahead of
-# the global route can rename them: the check then fails on the new names.
+# synthesis, repair and the clock tree, and a new layout of the A0 top
+# renames them: make a1-frozen-nets lists the new names. The names below
+# are those of route-16's top.
 except = ["a1_*", "spare_g*_tie_*",
   "_00635_", "_00636_", "_00637_", "_00638_", "_00639_", "_02453_", "_02910_", "_06233_",
   "_06310_", "_06324_", "_06427_", "_06428_", "_06611_", "_06647_", "net6064", "net7904",
