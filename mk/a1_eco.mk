@@ -95,8 +95,10 @@ check-a1-compare-negative:
 # the next round, held ones among them. The last round must end with none.
 # Its wires are spliced into patched.odb once every new V1 via is found
 # inside its pin, with the M1 of the old vias of every rerouted net.
+# On route-17's top the rounds left 18, 14 and 1 nets, and the fourth
+# routed the last one clean.
 A1_ROUTE_ITERATIONS ?= 64
-A1_ROUTE_ROUNDS     ?= 3
+A1_ROUTE_ROUNDS     ?= 4
 
 # $(1) design, $(2) level, $(3) SDC
 define a1_route
