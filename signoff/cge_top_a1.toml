@@ -16,16 +16,22 @@ keep = ["base_layers", "placement", "pins", "outline"]
 layers = ["M1"]
 # Sign-off counts the new V1 vias onto the changed pins as M1 changes and
 # names them by net. The list holds the ECO's own nets, the used spares' tie
-# nets and the A0 nets that the patch joins (its inputs, the STATUS answer,
-# the flop's clock leaf and scan neighbour). Those A0 names come from
+# nets, the A0 nets that the patch joins (its inputs, the STATUS answer,
+# the flop's clock leaf and scan neighbour) and the A0 nets that later
+# rounds of the patch route routed again. Those A0 names come from
 # synthesis, repair and the clock tree, and a new layout of the A0 top
-# renames them: make a1-frozen-nets lists the new names. The names below
-# are those of route-16's top.
-except = ["a1_*", "spare_g*_tie_*",
-  "_00635_", "_00636_", "_00637_", "_00638_", "_00639_", "_02453_", "_02910_", "_06233_",
-  "_06310_", "_06324_", "_06427_", "_06428_", "_06611_", "_06647_", "net6064", "net7904",
-  "_06294_", "_06642_", "_11155_", "clknet_leaf_47_core_clk_regs"]
-reason = "A1 is a metal-only respin built from the spare groups placed in A0. The nets listed gain or lose pins in the ECO and are rerouted, reaching their M1 pins by new V1 vias whose M1 lies inside the pins (eco/a1_vias.tcl); the layer comparison finds M1 equal"
+# renames them: make a1-frozen-nets lists them. The names below are those
+# of route-17's top.
+except = ["a1_*", "spare_g*_tie_*", "_00606_", "_00629_", "_00635_", "_00636_",
+  "_00637_", "_00638_", "_00639_", "_00985_", "_02448_", "_02910_", "_03227_",
+  "_05040_", "_05159_", "_05825_", "_05837_", "_05923_", "_06019_", "_06055_",
+  "_06232_", "_06233_", "_06251_", "_06276_", "_06351_", "_06353_", "_06415_",
+  "_06448_", "_06450_", "_06453_", "_06456_", "_06460_", "_11444_",
+  "clknet_leaf_51_core_clk_regs", "net10244", "net5590", "net6075", "net6136",
+  "net6143", "net6207", "net6284", "net6887", "net7271", "net7516", "net8093",
+  "net8214", "u_config.answer_entry_q[1]",
+  "u_outgoing.g_credit_buffer[3].u_buffer.macro_data[32]"]
+reason = "A1 is a metal-only respin built from the spare groups placed in A0. The nets listed gain or lose pins in the ECO, or were routed again where they met those that do, and are rerouted, reaching their M1 pins by new V1 vias whose M1 lies inside the pins (eco/a1_vias.tcl); the layer comparison finds M1 equal"
 
 # MODES
 
