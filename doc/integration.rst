@@ -1019,17 +1019,17 @@ What is not signed off
      - ``SIGNOFF PASS``, 29 checks passed
      - ``route-17``
    * - ``cge_slice_a1``
-     - ``SIGNOFF PASS``, 30 checks passed
+     - ``SIGNOFF PASS``, 29 checks passed
      - ``route-17``
    * - ``cge_top_a1``
-     - not built on ``route-17``'s top (its patch route had not converged);
-       ``SIGNOFF PASS``, 30 checks passed, on ``route-16``'s top
-     - ``route-16``
+     - ``SIGNOFF PASS``, 30 checks passed
+     - ``route-17``
 
-In ``route-17`` ``lock`` passed on every level signed off. ``make
-targets`` passed every target but the skew between the top's and the
-slices' port registers (31.1 to 41.9 ps at SS against 30). The flat
-timing, scan shift and four-state passed. The release bars (``signoff run
+In ``route-17`` ``lock`` passed on every level. ``make targets`` passed
+every target but the skew between the top's and the slices' port
+registers (31.1 to 41.9 ps at SS against 30). The flat timing, scan shift
+and four-state passed. On A1 the equivalence, scan shift, four-state and
+layer comparison passed. The release bars (``signoff run
 --release``) have not run on this build; release 1.0 (``route-10``) is the
 released block.
 

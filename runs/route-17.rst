@@ -40,8 +40,15 @@ applicable), and every later one compared them.
        check passed that had ended; stopped during ``mutants``.
    * - d039e4c
      - ``make -j2 signoff``, and ``make a1-slice`` beside it
-     - the repair's second pass, the top's final stage and GDS, and
-       everything after them (below)
+     - the repair's second pass, the top's final stage and GDS, the A0
+       sign-off and our checks, and the A1 top until its patch route
+       stopped after three rounds with one net left. Stopped.
+   * - e22ca29, 1fb0547
+     - the fourth route round by hand, ``make a1-top``, ``signoff run`` on
+       each A1 level, ``make check-a1-equiv layer-compare scan-shift-a1
+       four-state-a1`` and ``make handoff HANDOFF_A1=1``
+     - from 11:33: the A1 levels (below); the hand-off was still running
+       when this record was written
 
 Top layout
 ----------
@@ -160,29 +167,29 @@ Our checks
 - ``make targets`` failed the skew between the top's and each slice's
   port registers, and passed every other target:
 
-.. list-table::
-   :header-rows: 1
+  .. list-table::
+     :header-rows: 1
 
-   * - Corner
-     - Slice 0
-     - Slice 1
-     - Slice 2
-     - Slice 3
-   * - SS
-     - 31.1 ps
-     - 31.1 ps
-     - 41.9 ps
-     - 31.1 ps
-   * - TT
-     - 30.1 ps
-     - 30.1 ps
-     - 37.6 ps
-     - 30.0 ps
-   * - FF
-     - 29.8 ps
-     - 31.6 ps
-     - 36.1 ps
-     - 31.1 ps
+     * - Corner
+       - Slice 0
+       - Slice 1
+       - Slice 2
+       - Slice 3
+     * - SS
+       - 31.1 ps
+       - 31.1 ps
+       - 41.9 ps
+       - 31.1 ps
+     * - TT
+       - 30.1 ps
+       - 30.1 ps
+       - 37.6 ps
+       - 30.0 ps
+     * - FF
+       - 29.8 ps
+       - 31.6 ps
+       - 36.1 ps
+       - 31.1 ps
 
   The target is at most 30 ps, and ``route-16`` met it (25.0 ps at most).
   The top's facing registers spread over 389.1 to 420.2 ps at SS, against
@@ -208,20 +215,63 @@ Built by make from the A0 databases above:
   -j 7`` with an ``--out`` of its own, beside ``make signoff``), ``lock``
   and ``frozen`` among the passed: setup +24.7 ps at SS, hold +4.6 ps at
   FF, 32 nets rerouted, no cell added, removed, resized or moved.
-- Top: the patch joins 52 nets. Round 1 of its route (64 iterations, with
-  574,313 held shapes copied as obstructions in the squares of the change)
-  ended with 6 violations on 18 nets: shorts on M2 at (255.6, 20.1) um
-  between ``spare_g51_tie_lo`` and
-  ``u_outgoing.g_credit_buffer[3].u_buffer.macro_data[32]``, on M3 at
-  (268.8, 78.9) um between ``a1_answer_n`` and ``net7516``, and an
-  end-of-line marker of ``_06055_`` on M2, 15 held nets among the 18. Round
-  2 routed those 18 and had 15 violations left in its 44th iteration when
-  this record was written. The A1 top's sign-off, equivalence, scan shift,
-  four-state and layer comparison had not run.
+- Top: the patch used 20 spare cells and the spare flop
+  ``spare_g52_sdfhx1`` and joins 52 nets. Its route (64 iterations a
+  round, with every held shape in the squares of the change copied as an
+  obstruction) left violations on 18, 14 and 1 nets in rounds 1 to 3:
 
-``runs/signoff.csv`` holds the figures of the sign-off runs that make
-recorded: ``cge_slice`` and ``cge_top`` from this run, ``cge_slice_a1`` and
-``cge_top_a1`` still from ``route-16``.
+  .. list-table::
+     :header-rows: 1
+
+     * - Round
+       - Nets routed
+       - Router violations at the end
+       - New markers in the squares
+     * - 1
+       - 52
+       - 6, shorts on M2 at (255.6, 20.1) um and on M3 at (268.8, 78.9) um
+       - 0
+     * - 2
+       - 18 (15 held nets among them)
+       - 10
+       - 1 (``net6136``, end of line on M2)
+     * - 3
+       - 14
+       - 0
+       - 1 (``net5590``, end of line on M3 against a clock net)
+     * - 4
+       - 1
+       - 0
+       - 0
+
+  make stopped after round 3, as ``A1_ROUTE_ROUNDS`` was 3. Round 4 ran
+  by hand with the recipe's command and environment on the same build,
+  and ``make a1-top`` went on from its wires: 425 V1 vias inside their
+  pins, and the router check after the splice found 241 markers before
+  and 236 after, none new. Four rounds are the default from e22ca29.
+- ``make a1-frozen-nets`` gave 44 A0 nets with M1 or V1 changes (the
+  patch's inputs and the held nets that rounds 2 to 4 routed again), and
+  ``frozen.except`` was written from them (1fb0547).
+- Sign-off of each A1 level ran alone on the build, ``--record``, at
+  1fb0547: ``SIGNOFF PASS cge_slice_a1: 29 passed`` and, after a first run
+  of the top that started before the slice's had written its report and
+  failed ``levels`` alone (``no run of its own has judged this GDS``, every
+  other check passed), run again, ``SIGNOFF PASS cge_top_a1: 30 passed; not applicable: antenna,
+  rebuilt, faults, record`` (setup +19.4 ps at SS, hold +5.1 ps at FF, IR
+  drop 1.70%, 78 nets rerouted, no cell added, removed, resized or moved).
+- ``check-a1-equiv``: 13,082 points of the slice and 12,337 of the top
+  compared, none differ or unproven. Scan shift and four-state passed on
+  both A1 levels, and the layer comparison found every layer below M2
+  equal to A0 on both.
+
+While the views for the hand-off were made, a make with ``NUM_CORES=4``
+in the same build rewrote the slice's floorplan, power grid and tap
+databases and three stamps before it was stopped. The stamps were written
+again at 8 threads and the databases given back dates older than their
+successors; nothing after the taps stage was rebuilt, and every later
+database is the one built at 8 threads.
+
+``runs/signoff.csv`` holds the figures that these sign-off runs recorded.
 
 What it decided
 ---------------
@@ -234,4 +284,4 @@ What it decided
   extraction: the second pass found the one miss that the first left.
 - The offset stage's hold guard can undo the top-to-slice skew: the target
   that ``route-16`` met is missed here by up to 11.9 ps.
-- The A1 top's patch route did not converge on this top within this run.
+- The A1 top's patch route needs a fourth round on this top.

@@ -56,16 +56,16 @@ cge_top_a1,bench_gradient_latency,15
 cge_top_a1,bench_one_bank_rate,0.5
 cge_top_a1,bench_scale_rate,0.25
 cge_top_a1,bench_spread_rate,1
-cge_top_a1,cell_area_um2,3240.33
+cge_top_a1,cell_area_um2,3327.97
 cge_top_a1,core_area_um2,41589.8
 cge_top_a1,die_area_um2,42783
-cge_top_a1,excepted_endpoints,1212
+cge_top_a1,excepted_endpoints,1216
 cge_top_a1,exceptions,7
-cge_top_a1,hold_slack_ns,0.005398
+cge_top_a1,hold_slack_ns,0.005129
 cge_top_a1,max_delays_ns,10.8888
 cge_top_a1,period_ns,0.8888
-cge_top_a1,power_mw,196.134
-cge_top_a1,setup_slack_ns,0.015791
-cge_top_a1,synth_cells,15770
-cge_top_a1,timed_endpoints,17904
-cge_top_a1,wire_length_um,268932
+cge_top_a1,power_mw,196.273
+cge_top_a1,setup_slack_ns,0.019386
+cge_top_a1,synth_cells,15668
+cge_top_a1,timed_endpoints,17906
+cge_top_a1,wire_length_um,279781
