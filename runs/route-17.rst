@@ -47,8 +47,8 @@ applicable), and every later one compared them.
      - the fourth route round by hand, ``make a1-top``, ``signoff run`` on
        each A1 level, ``make check-a1-equiv layer-compare scan-shift-a1
        four-state-a1`` and ``make handoff HANDOFF_A1=1``
-     - from 11:33: the A1 levels (below); the hand-off was still running
-       when this record was written
+     - 11:33 to 12:53: the A1 levels (below), and the hand-off of all four
+       levels, each with sign-off verdict PASS
 
 Top layout
 ----------
